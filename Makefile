@@ -1,0 +1,115 @@
+# Karlskrona-CSM build
+
+DESIGN := csm
+FFT_LANES ?= 2
+
+BUILD ?= build
+BUILD_DIR := $(BUILD)/$(DESIGN)
+LIB_DIR := $(BUILD)/lib
+
+THREADS ?= 4
+PLACE_THREADS ?= 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export BUILD_DIR LIB_DIR PLACE_THREADS
+
+.PHONY: all synth scan floorplan pdn place checks check-utilization check-slvt check-floorplan early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Liberty, unpacked at run time
+LIBERTY_NAMES := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS FF, \
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib)) \
+  fakeram_256x128.lib fakeram_256x64.lib
+LIBERTY := $(addprefix $(LIB_DIR)/,$(LIBERTY_NAMES))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A stage reruns when the content of its inputs changes: each key holds their
+# checksums and is rewritten only when one of them differs.
+define key
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/open.tcl
+
+$(BUILD_DIR)/synth.key: FORCE
+	$(call key,top $(DESIGN) lanes $(FFT_LANES),$(RTL_FILES) flow/synth.tcl)
+
+$(BUILD_DIR)/scan.key: $(BUILD_DIR)/synth.v FORCE
+	$(call key,scan,$< flow/scan.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/scan.odb FORCE
+	$(call key,floorplan,$< flow/floorplan.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call key,pdn,$< flow/pdn.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.odb FORCE
+	$(call key,place,$< flow/place.tcl $(FLOW_COMMON) constraints/func.sdc)
+
+# Stages
+synth: $(BUILD_DIR)/synth.v
+scan: $(BUILD_DIR)/scan.odb
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+
+# Each stage logs to its own file and shows the log's end when it fails
+run = $(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key $(LIBERTY)
+	TOP=$(DESIGN) FFT_LANES=$(FFT_LANES) RTL_FILES="$(RTL_FILES)" \
+	  $(call run,synth,yosys -c flow/synth.tcl)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.key
+	TOP=$(DESIGN) $(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.key
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+# Own checks of the plan's targets
+checks: check-utilization check-slvt check-floorplan
+
+check-utilization: $(BUILD_DIR)/floorplan.odb
+	DATABASE=$< $(OPENROAD) scripts/check_utilization.tcl
+
+check-slvt: $(BUILD_DIR)/place.odb
+	DATABASE=$< $(OPENROAD) scripts/check_slvt.tcl
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	DATABASE=$< SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+ci: place checks early
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# Unit benches
+-include $(wildcard tb/unit/*.mk)

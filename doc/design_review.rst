@@ -1,0 +1,123 @@
+============================
+Karlskrona-CSM design review
+============================
+
+The Karlskrona-CSM architecture (the plan) was reviewed before any design work by reviewers who had no part in it and
+saw only the requirements and the plan. They worked concrete cases through it and reported only faults that they could
+show. R1 to R15 are their findings. R16 to R20 came from a second reading of the plan, and R21 from the reference
+model. Every fix below is part of the design as specified, and the last column names the bench run, model check or
+flow step that covers it.
+
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| Finding | Failing case                          | Severity | Fix, or reason for none                | Covered by                 |
++=========+=======================================+==========+========================================+============================+
+| R1      | With a gap of about 78 cycles, column | high     | A 32-beat row buffer, and a row starts | stalls, workload           |
+|         | 0 of frame N entered the FFT while    |          | only when complete. The gap is whole   |                            |
+|         | its delay lines held part of a row of |          | slots, the FFT never stalls and runs   |                            |
+|         | frame N+1. A short drop of            |          | idle slots, and an assertion checks    |                            |
+|         | ``frame_valid`` in the gap did the    |          | that its input changes only at slot    |                            |
+|         | same.                                 |          | boundaries.                            |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R2      | With ``result_ready`` low for 10,000  | high     | A column pass starts only with a       | backpressure               |
+|         | cycles, the record of frame N+2 had   |          | result credit, so at most two records  |                            |
+|         | nowhere to go and was lost, or frame  |          | wait. The held column passes stop the  |                            |
+|         | N+3 used stale windows.               |          | rows and then ``frame_ready``.         |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R3      | The specification's limits named no   | high     | Every port gets a BUFx4_ASAP7_75t_L    | signoff run --early in CI  |
+|         | port driver, so the timing check      |          | driver and a 10 fF load in the         |                            |
+|         | failed on every input in both modes.  |          | specification's limits.                |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R4      | A two-lane FFT built for samples n    | medium   | Both passes feed samples n and n+1 in  | workload, impulse          |
+|         | and n+32 received pixels x and x+1,   |          | natural order and the FFT separates    |                            |
+|         | so every row came out wrong.          |          | the lanes. Banks follow row bits 0 and |                            |
+|         |                                       |          | 1, so a column read of rows r and r+1  |                            |
+|         |                                       |          | hits two banks.                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R5      | ``reg_ack`` rose with a zero          | medium   | Handshake flops are cleared by both    | reset_core, reset_register |
+|         | ``reg_rdata`` while the core was in   |          | resets. A transfer not yet             |                            |
+|         | reset, and ``frame_ready`` still      |          | acknowledged is redone after both      |                            |
+|         | accepted a beat at the edge after     |          | resets end. Port outputs fall before   |                            |
+|         | ``rst_n`` fell.                       |          | the logic is cleared (R18). Each reset |                            |
+|         |                                       |          | lasts at least 40 ns.                  |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R6      | A vacuum frame put the maximum on the | medium   | The maximum is searched within radius  | degenerate                 |
+|         | window edge without an outer          |          | 2 (or 1). An axis whose denominator is |                            |
+|         | neighbour, and a blanked beam gave a  |          | not negative skips the divider, gets   |                            |
+|         | zero denominator and an all-ones      |          | offset 0 and the invalid flag, and the |                            |
+|         | quotient, so the tracker drifted.     |          | tracker keeps that window.             |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R7      | Nothing checked the tracking bound,   | medium   | The bench prints and asserts           | workload                   |
+|         | so a design with 3,000 cycles from    |          | ``track_cycles``, and the              |                            |
+|         | last pixel to result would have       |          | specification's limits hold it to      |                            |
+|         | passed.                               |          | 2,600 cycles (4,700 at one lane).      |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R8      | A 12 um lane holds only 218 of the    | medium   | The lane is 16 um (291 pin sites) and  | floorplan check in CI      |
+|         | 258 pass-through pins at two-track    |          | the FFT band 34 um.                    |                            |
+|         | spacing.                              |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R9      | The revision adds 105 ps to the frame | medium   | The base closes with 130 ps on the     | placed timing run          |
+|         | inputs, so a base path with 100 ps of |          | frame inputs and 120 ps on the         |                            |
+|         | slack ends at -5 ps.                  |          | pass-through outputs, and is also      |                            |
+|         |                                       |          | timed at the revision's budgets.       |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R10     | A 760 ps stage budget left out the    | medium   | Pipeline depths are set against about  | placed timing run          |
+|         | flop's clock to output, its setup and |          | 690 ps.                                |                            |
+|         | the clock OCV, which leave about 690  |          |                                        |                            |
+|         | ps.                                   |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R11     | The gap was not whole slots and one   | low      | G is derived in whole slots and the    | workload                   |
+|         | lane had no budget. Four divides of   |          | budget at both lane counts. The        |                            |
+|         | width 42 took 180 of about 300        |          | divider is 24 bits wide, 108 cycles    |                            |
+|         | cycles.                               |          | for four divides.                      |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R12     | Sixteen-bit deformation entries made  | low      | Position 8, flags 8, four vector       | workload                   |
+|         | a 138-bit record.                     |          | components and four deformation        |                            |
+|         |                                       |          | entries of 14 bits each, 128 bits.     |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R13     | The cell ceiling of 100,000 is twice  | not      | Synthesis settings alone move the      | signoff run --early in CI  |
+|         | the estimate, so a netlist far above  | changed  | count by half. The count at first      |                            |
+|         | the plan still passes the size check. |          | synthesis and the FFT_LANES choice     |                            |
+|         |                                       |          | hold the size.                         |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R14     | The plan listed a project script for  | low      | Our script measures clock skew and     | the command's own clock    |
+|         | port skew, which the sign-off command |          | insertion delay over all sinks, SRAM   | check                      |
+|         | already checks.                       |          | clock pins included, and port skew is  |                            |
+|         |                                       |          | left to the command.                   |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R15     | The IR margin is thin at about 2      | note     | Feeds sit under the 16 um pads, the    | first routed sign-off run  |
+|         | W/mm2 with point feeds on a 50 um     |          | grid is measured at the first routed   |                            |
+|         | pitch. No failure was shown.          |          | run, and M7 straps go over the macro   |                            |
+|         |                                       |          | row if the drop exceeds 2.5%.          |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R16     | A neighbour in the outer ring larger  | medium   | The fit is invalid when either         | degenerate                 |
+|         | than the inner maximum passed the     |          | neighbour exceeds the maximum, and the |                            |
+|         | denominator test. With p0 = 100, pm = |          | offset is clamped to half a pixel.     |                            |
+|         | 0 and pp = 150 the offset was 1.5     |          |                                        |                            |
+|         | pixels, unbounded and unflagged.      |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R17     | The first line of a scan had no       | medium   | Start vectors in START_A and START_B,  | lines, registers,          |
+|         | previous line, so its windows were    |          | the SCAN_START command, and reset sets | reset_core                 |
+|         | undefined.                            |          | the scan-start flag. The first frame   |                            |
+|         |                                       |          | of a scan takes its windows from the   |                            |
+|         |                                       |          | start vectors.                         |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R18     | The asynchronous reset gating of      | medium   | Assertion and release are both         | reset_core, reset_register |
+|         | ``frame_ready`` and ``reg_ack`` could |          | synchronized, and the port handshake   |                            |
+|         | change them inside a neighbour's      |          | outputs are cleared by flops one cycle |                            |
+|         | setup window.                         |          | before the internal reset.             |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R19     | Resetting the engine would cut the    | high     | The pass-through stages have no reset  | pass_through, reset_core   |
+|         | chip's raw-frame bus.                 |          | and no clock gate.                     |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R20     | A DOSE_FLOOR write between frames     | medium   | Pending and active register sets with  | registers                  |
+|         | could land after a frame had started, |          | COMMIT, and a snapshot of the active   |                            |
+|         | so its later rows used another floor. |          | set per frame at row 0.                |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| R21     | A parabola through the three powers   | high     | The parabola is fitted to the 14-bit   | model/test_model.py        |
+|         | pulled every offset toward the whole  |          | log2 of the powers, using the front    | recovery check, the        |
+|         | pixel, so strain read at 0.5 to 0.66  |          | end's table, and the neighbour test    | bench's record comparison  |
+|         | of its value. The model showed it on  |          | stays on the powers. The workload case |                            |
+|         | the workload case, with e_xx 0.0232   |          | now reads 0.0328 for 0.035, with a     |                            |
+|         | for 0.035 and a largest error of      |          | largest error of 0.0049.               |                            |
+|         | 0.0124.                               |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+

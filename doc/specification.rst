@@ -1,0 +1,768 @@
+============================
+Karlskrona-CSM specification
+============================
+
+Karlskrona-CSM is one of the four cepstral strain mapping engines of the 4D-STEM diffraction processor. It takes the
+64x64 binned diffraction frames of every fourth scan line and returns one 128-bit record per probe position. The
+record holds two refined lattice vectors and the deformation of the local lattice against a reference. The block is
+flat, on ASAP7, with the core clock at 1.125 GHz, about 50,000 cells (an estimate from the Karlskrona-CSM
+architecture) and ten SRAM macros. It also carries the chip's raw-frame bus from its west edge to its east edge
+through two flop stages.
+
+What is seen at the ports and registers is specified in the Karlskrona-CSM interface document. This document explains
+how the block works inside, how its numbers are formed and how it is laid out.
+
+
+Data flow
+=========
+
+A frame arrives as 2,048 beats of two 16-bit counts, row by row. The beats go into a row buffer of 32 beats at the
+west pins. Once a row is complete, it is read out to the front end, which clamps each count to the dose floor, takes a
+fixed-point base-2 log and multiplies it by a 2D window coefficient. The products are the real input of a 64-point FFT
+that takes ``FFT_LANES`` samples per cycle (planned 2, accepted 1 or 2 after trial synthesis).
+
+The FFT first runs the frame's row pass and writes its complex outputs into one half of the transpose buffer. It then
+runs the column pass, reading that half column by column. The column outputs are not stored. The peak unit keeps the
+power of the samples that fall in two 7x7 windows, one around each tracked lattice vector, finds the maximum of each
+window and fits a parabola to the log of the power on each axis. The tracker turns the two refined vectors into a
+deformation and a record, stores them in the previous-line memory and predicts the windows of the next position.
+
+::
+
+    frame_* --> frame input --> front end --> FFT --> peak unit --> tracker --> result output --> result_*
+               (row buffer)    (window       |  ^      (divider)   (previous-
+                                memory)      v  |                   line memory)
+                                          transpose
+                                          halves A, B
+
+    pt_in_* --> stage 1 -------------------------------------------> stage 2 --> pt_out_*
+
+The register port (on its own clock, ``reg_clk``) loads the configuration, the window memory and the start vectors.
+
+Modules
+-------
+
++------------------------+--------------------------------+----------------------------------------------------------+
+| Unit                   | Module                         | Job                                                      |
++========================+================================+==========================================================+
+| Frame input            | csm_frame_input                | Port registers at the pins, beat counter, framing check, |
+|                        |                                | 32-beat row buffer.                                      |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Front end              | csm_front_end                  | Dose floor, log2, window multiply, window memory.        |
++------------------------+--------------------------------+----------------------------------------------------------+
+| FFT                    | csm_fft                        | 64 points, radix-2^2, FFT_LANES lanes, never stalls.     |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Transpose buffer       | csm_transpose                  | Two halves of four banks, write assembly, three-stage    |
+|                        |                                | read.                                                    |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Sequencer              | csm_sequencer                  | Slot schedule, gap fill, half selection, frame           |
+|                        |                                | descriptors, result credits.                             |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Peak unit              | csm_peak                       | Window capture, power, maximum search, log2 fit.         |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Divider                | csm_divider                    | Restoring divider, one quotient bit per cycle.           |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Tracker                | csm_tracker                    | Window prediction, previous-line memory, deformation,    |
+|                        |                                | record.                                                  |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Result output          | csm_result_output              | Output register and one skid entry.                      |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Register port          | csm_register_port,             | The reg_clk side and the clk side of the handshake,      |
+|                        | csm_register_bank              | registers.                                               |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Pass-through           | csm_pass_through               | Two flop stages for the raw-frame bus.                   |
++------------------------+--------------------------------+----------------------------------------------------------+
+| Wrappers               | csm_sram_256x128,              | The only modules that instantiate kit cells or macros.   |
+|                        | csm_sram_256x64,               |                                                          |
+|                        | csm_clock_gate,                |                                                          |
+|                        | csm_synchronizer,              |                                                          |
+|                        | csm_reset_synchronizer         |                                                          |
++------------------------+--------------------------------+----------------------------------------------------------+
+
+The top is ``csm``. Its one parameter, ``FFT_LANES`` (1 or 2, default 2), is passed to every unit that depends on it.
+
+
+Frame schedule
+==============
+
+Slots
+-----
+
+The FFT input is a stream of slots of S = 64 / FFT_LANES cycles (32 cycles at two lanes, 64 at one). Each slot carries
+one row of a frame in its row pass, one column of a frame in its column pass, or nothing. The FFT input changes its
+source only at a slot boundary, and an assertion in the sequencer checks this. A row is started only when all 32 of
+its beats are in the row buffer, otherwise its slot stays idle. The FFT never stalls, so a transform always runs to
+its end once its first sample is in.
+
+At two lanes, cycle m of a slot carries samples 2m and 2m+1 on lanes 0 and 1, which is the order in which the stream
+delivers the pixels. The row buffer reads one beat per cycle at two lanes and one beat every second cycle at one lane.
+
+The gap
+-------
+
+A frame's column pass can only start once the last row's outputs are in the transpose buffer. Counted from the first
+input cycle of the last row, its outputs end L_FFT + S - 1 cycles later, where L_FFT is the FFT latency from
+``in_first`` to ``out_first``. The last word then passes the write assembly register and is written into the macro,
+and the column read needs three stages before its first sample reaches the FFT input. We allow 8 cycles for the write
+and the read together, which leaves a few cycles to spare. The gap G is the smallest number of whole slots with
+
+::
+
+    G * S >= L_FFT + S + 8,     that is     G = ceil((L_FFT + 8) / S) + 1
+
+``csm_pkg`` computes G as ``gap_slots(FFT_LANES)`` from ``fft_latency(FFT_LANES)``. L_FFT is set by the FFT's
+pipeline, and its value as measured on the RTL goes into this document once the FFT's unit bench has measured it.
+Until then we keep it as a symbol. G is 3 for any L_FFT from 25 to 56 cycles at two lanes and from 57 to 120 cycles at
+one lane. G = 3 is expected at both lane counts (an estimate from the Karlskrona-CSM architecture, section Data flow
+and schedule).
+
+Gap fill
+--------
+
+The sequencer fills the G gap slots with the first rows of the next frame, which are written into the other half.
+After the 64 column slots, the next frame's rows continue. At most two frames are in the transpose buffer, one per
+half, and no row of frame N+2 starts before frame N's column pass has finished. The steady state with a continuous
+input looks like this (frame N in half A, slots counted from frame N's row 0).
+
++------------------------+------------------------------------+------------------------+
+| Slots                  | FFT input                          | Transpose              |
++========================+====================================+========================+
+| 0 to 63                | rows 0 to 63 of frame N            | writes half A          |
++------------------------+------------------------------------+------------------------+
+| 64 to 63+G             | rows 0 to G-1 of frame N+1         | writes half B          |
++------------------------+------------------------------------+------------------------+
+| 64+G to 127+G          | columns 0 to 63 of frame N         | reads half A           |
++------------------------+------------------------------------+------------------------+
+| 128+G to 191           | rows G to 63 of frame N+1          | writes half B          |
++------------------------+------------------------------------+------------------------+
+| 192 to 191+G           | rows 0 to G-1 of frame N+2         | writes half A          |
++------------------------+------------------------------------+------------------------+
+| 192+G to 255+G         | columns 0 to 63 of frame N+1       | reads half B           |
++------------------------+------------------------------------+------------------------+
+
+Every frame therefore takes 128 slots. That is 4,096 cycles at two lanes (274,658 frames per second at 1.125 GHz) and
+8,192 cycles at one lane. With G = 3 at two lanes, frame N's column pass runs from cycle 2,144 to cycle 4,191 after
+its row 0 started. The input needs 2,048 beats per frame, so the stream is accepted at one beat per cycle during the
+row pass at two lanes and is held by ``frame_ready`` for most of the column pass. The workload run measures the period
+(``FIGURE frame_cycles``).
+
+Frame N's column pass starts in a slot only when three conditions hold. Its last row started at least G slots earlier,
+the tracker has prepared frame N's windows, and the result path has a free credit (see Result output). If any of them
+fails, the slot carries the next frame's row when one is complete, or stays idle. A row that is not complete in time
+never delays a column pass.
+
+Tracking latency
+----------------
+
+The tracking latency runs from the acceptance of a frame's last beat to its record's ``result_valid``, with
+``result_ready`` high. It adds up as follows, where D_in is the input path (port register, row buffer and front end
+pipeline, a few cycles), T_peak the peak unit's search, divides and vector assembly, and T_tracker the tracker's
+finishing work and the result register.
+
++------------------------------------------------+----------------+----------------+
+| Term                                           | Two lanes      | One lane       |
++================================================+================+================+
+| Wait for the last row to complete and start    | 32             | 64             |
+| (at most one slot)                             |                |                |
++------------------------------------------------+----------------+----------------+
+| Input path to the FFT                          | D_in           | D_in           |
++------------------------------------------------+----------------+----------------+
+| Gap of G = 3 slots                             | 96             | 192            |
++------------------------------------------------+----------------+----------------+
+| Column pass, 64 slots                          | 2,048          | 4,096          |
++------------------------------------------------+----------------+----------------+
+| FFT latency of the last column                 | L_FFT          | L_FFT          |
++------------------------------------------------+----------------+----------------+
+| Peak search, fit and four divides              | T_peak         | T_peak         |
++------------------------------------------------+----------------+----------------+
+| Tracker and result register                    | T_tracker      | T_tracker      |
++------------------------------------------------+----------------+----------------+
+| Sum of the fixed terms                         | 2,176          | 4,352          |
++------------------------------------------------+----------------+----------------+
+| Bound from the requirements                    | 2,600          | 4,700          |
++------------------------------------------------+----------------+----------------+
+| Left for D_in + L_FFT + T_peak + T_tracker     | 424            | 348            |
++------------------------------------------------+----------------+----------------+
+
+The four divides take 4 x 27 = 108 cycles of T_peak. The bench prints the longest measured latency as ``FIGURE
+track_cycles`` and checks it against the bound. The record of frame N-1 is out well over 1,000 cycles before frame N's
+column pass needs its windows (an estimate at both lane counts), so the prediction is never late.
+
+
+Units
+=====
+
+Frame input
+-----------
+
+Every frame input goes straight into a port register. A beat is accepted when ``frame_valid`` and ``frame_ready`` are
+both 1 at a clock edge. An 11-bit beat counter defines the frame, and beat b carries row b / 32 and pixels 2 (b mod
+32) and 2 (b mod 32) + 1. The counter is never resynchronized by ``frame_sof``, which is only checked (see the
+interface document, section Framing errors).
+
+The row buffer is a circular buffer of 32 beats. Entries are freed as the row is read out, so the next row can enter
+behind the one being read. ``frame_ready`` is 1 while the buffer has a free entry. It is computed a cycle ahead, so
+that it comes from a flop.
+
+Front end
+---------
+
+Each count c (16-bit unsigned) goes through four steps, with the frame's dose floor F and window enable E from its
+descriptor.
+
+1. Clamp. c1 = max(c, F, 1), so that the log is always defined.
+2. Log. e = floor(log2 c1) (0 to 15), and f8 holds the 8 bits just below the highest set bit of c1, zero-filled when
+   e < 8, that is f8 = ((c1 << (15 - e)) >> 7) & 0xFF. Then L = 256 e + LOG_TABLE[f8], 12 bits unsigned with 8
+   fraction bits. LOG_TABLE[i] = floor(256 log2(1 + i/256) + 0.5) for i = 0 to 255, a constant table in logic.
+3. Window. The coefficient w is 16-bit unsigned Q1.15. w = E ? min(coefficient, 0x8000) : 0x8000.
+4. Sample. s = (L w + 4096) >> 13, which is 0 to 16,380. It is the FFT's real input, and the imaginary input is 0.
+
+For example, c = 1000 above the floor gives e = 9, f8 = 244, LOG_TABLE[244] = 247 and L = 2,551 (256 log2 1000 is
+2,551.2). With w = 0x8000 the sample is 10,204.
+
+The window is symmetric in both axes, so the window memory holds one 32x32 quadrant. Pixel (x, y) uses quadrant
+indices qx = x - 32 for x >= 32 and qx = 31 - x otherwise, and qy alike from y. The coefficient lives at word 8 qy +
+(qx >> 2), in bits [16 (qx & 3) +: 16]. Pixel (row 13, column 37), for example, has qy = 18 and qx = 5, so it uses
+bits [31:16] of word 145, as do pixels (13, 26), (50, 26) and (50, 37). Both pixels of a beat and the next beat share
+a word, so the front end reads the memory once per two beats.
+
+The log takes two stages (clamp with the highest-bit search, then table and add) and the 12x16 multiply two more.
+
+FFT
+---
+
+The FFT is a radix-2^2 decimation-in-frequency pipeline. At one lane it is a single-path delay-feedback pipeline with
+delays 32, 16, 8, 4, 2 and 1. At two lanes lane 0 carries the even samples and lane 1 the odd ones through stages 1 to
+5 (delays 16, 8, 4, 2, 1 in each lane, each lane with its own twiddle sequence), and stage 6 is a butterfly across the
+lanes. Butterflies are registered, complex multipliers take three stages and twiddles come from constant tables.
+
+The arithmetic is bit exact to the following Python, which the reference model runs. Every butterfly halves its sums
+with rounding half up, so a pass scales by 1/64. Twiddles are Q1.14, rounded half away from zero, and a complex
+product keeps its exact sum of products and rounds once. Rotation by -j and multiplication by W^0 are exact.
+
+::
+
+    def twiddle(e):                       # W_64^e in Q1.14
+        e %= 64
+        c = 16384 * math.cos(2 * math.pi * e / 64)
+        s = -16384 * math.sin(2 * math.pi * e / 64)
+        r = lambda v: int(math.floor(abs(v) + 0.5)) * (1 if v >= 0 else -1)
+        return (r(c), r(s))
+
+    def cmul(a, w):
+        return ((a[0] * w[0] - a[1] * w[1] + 8192) >> 14,
+                (a[0] * w[1] + a[1] * w[0] + 8192) >> 14)
+
+    def bf(p, r):
+        return (((p[0] + r[0] + 1) >> 1, (p[1] + r[1] + 1) >> 1),
+                ((p[0] - r[0] + 1) >> 1, (p[1] - r[1] + 1) >> 1))
+
+    def fft64(x):                         # returns a, with a[p] = X[bitrev6(p)] / 64
+        a = list(x)
+        L = 64
+        while L >= 4:
+            h, q = L // 2, L // 4
+            for base in range(0, 64, L):
+                for n in range(h):                                    # BF I
+                    a[base + n], a[base + n + h] = bf(a[base + n], a[base + n + h])
+                for n in range(h + q, L):                             # -j
+                    re, im = a[base + n]
+                    a[base + n] = (im, -re)
+                for half in (0, h):                                   # BF II
+                    for n in range(q):
+                        a[base + half + n], a[base + half + n + q] = bf(a[base + half + n],
+                                                                        a[base + half + n + q])
+                if L > 4:
+                    for k1 in (0, 1):
+                        for k2 in (0, 1):
+                            for n3 in range(q):
+                                pos = base + k1 * h + k2 * q + n3
+                                a[pos] = cmul(a[pos], twiddle(n3 * (k1 + 2 * k2) * (64 // L)))
+            L //= 4
+        return a
+
+The butterfly pairs work at distances (32, 16), (8, 4) and (2, 1), with twiddles after the first two pairs. Each
+component is 16-bit signed. Sums are 17 bits before the halving shift, and the multiplier keeps its full products. The
+input modulus is at most 16,380 and no stage can increase the largest modulus by more than its rounding, so the
+components never overflow. Against a floating-point DFT the largest error per component is about 2.5 LSB (300 random
+transforms).
+
+A transform leaves the FFT L_FFT cycles after it entered, as S consecutive cycles in bit-reversed order. At two lanes
+output cycle m gives X[bitrev5(m)] on lane 0 and X[bitrev5(m) + 32] on lane 1. At one lane cycle n gives
+X[bitrev6(n)]. A tag (``fft_tag_t``: pass, half, row or column number, last) travels with each transform.
+
+Transpose buffer
+----------------
+
+Each half has four banks of ``fakeram_256x128``. Sample (row r, column k) of a frame in half h lives in bank r[1:0],
+at word address {r[5:2], k[3:0]}, in sample slot k[5:4] at bits [32 slot +: 32], with the imaginary part in the upper
+16 bits. Eight banks of 1,024 samples hold exactly two frames of 4,096.
+
+The macros have no write mask, so the row pass writes whole words. Because the FFT output is bit reversed, output
+cycles 2j and 2j+1 of a row (4j to 4j+3 at one lane) give the four columns c, c+16, c+32 and c+48 of one word, with c
+= bitrev4(j). The write assembly register collects them and writes the word to bank r[1:0].
+
+At two lanes, a column read fetches rows r and r+1 (r even) from banks r[1:0] and (r+1)[1:0] at the same address in
+one cycle. At one lane it fetches row r alone. The read has three stages: the macro access, the half and sample select
+into a channel register beside the macro pair, and the bank select into the FFT input register. Bank b of half A and
+bank b of half B share one channel.
+
+For example, sample (row 13, column 37) of a frame in half A is in bank 1 (13 mod 4), word 53 ({0011, 0101}), sample
+slot 2 (bits [95:64]). At two lanes it leaves the FFT on lane 1 in output cycle 20 of row 13, together with column 5
+on lane 0, and cycle 21 completes the word with columns 21 and 53. In the column pass it is read in cycle 6 of column
+37's slot, together with row 12 from bank 0.
+
+Sequencer
+---------
+
+The sequencer runs the slot schedule above and picks the half for each frame. When row 0 of a frame starts, it takes a
+snapshot of the active configuration (dose floor, window enable, search radius, inverse reference matrix and start
+vectors) together with ``frame_sol`` and the pending scan-start flag, which it consumes, into the frame's descriptor.
+The framing error flag is added when the frame's last beat is accepted. The front end uses the descriptor of the frame
+whose rows it processes, and the peak unit and tracker use the descriptor of the frame in its column pass. A frame
+therefore uses one configuration from its first row to its record.
+
+The sequencer asks the tracker to prepare frame N once frame N's last row has started (so that its framing flag is
+known) and frame N-1's column pass has started.
+
+Result credits: a column pass starts only while the records in the output buffer plus the frames past their column
+pass start whose records are not yet in the buffer number fewer than two. The output buffer holds two records, so no
+record is ever lost or overwritten.
+
+Peak unit
+---------
+
+The column index u (0 to 63) is the x axis and the column-pass output index v is the y axis. A signed 6-bit coordinate
+c stands for c mod 64. The tracker gives each vector (a and b) a window center (cu, cv). While the column pass runs,
+the peak unit keeps the power P = re^2 + im^2 of the 7x7 samples at (cu + du, cv + dv) mod 64 for du, dv from -3 to 3.
+P is unsigned and kept in 30 bits, since the modulus of a sample stays within about 16,384. Row pass outputs are
+ignored. After the column pass, each window goes through three steps.
+
+1. Search. The search radius R is 2 or 1 (``PEAK_CONTROL``). The maximum p0 at (mu, mv) is searched over
+   \|du\| <= R and \|dv\| <= R, in the order dv = -R to R (outer) and du = -R to R (inner). Only a strictly greater
+   power replaces the candidate, so the first maximum wins. With R = 2 both neighbours of the maximum always lie in
+   the 7x7 capture.
+2. Fit, per axis (u first, then v). pm and pp are the powers at -1 and +1 from the maximum along the axis, and lm,
+   l0 and lp are the logs of pm, p0 and pp (see below). The axis is valid only if pm <= p0 and pp <= p0, compared as
+   powers, and lm - 2 l0 + lp < 0. For a valid axis, num = lp - lm, den = 2 (2 l0 - lm - lp),
+   s = max(0, bitlength(den) - 15), den_s = den >> s, num_s = num >> s (arithmetic), q = (256 num_s) / den_s
+   truncated toward zero, and delta = clamp(q, -128, 128). An invalid axis skips the divider and has delta = 0.
+3. Vector. X = (256 (cu + mu) + delta_u) mod 2^14, read as signed 14-bit Q6.8 pixels, and Y alike from v. The
+   vector's invalid flag is set when either axis is invalid.
+
+The log is the front end's, widened to the power. With P' = max(P, 1), e = bitlength(P') - 1 and f8 the 8 bits just
+below the highest set bit of P' (zero-filled when e < 8), LOG(P) = 256 e + LOG_TABLE[f8], 14 bits unsigned with 8
+fraction bits and the same LOG_TABLE as the front end. A 30-bit power gives at most 7,679. So the fit is a parabola
+through log2 P, which is a three-point Gaussian fit to the powers.
+
+The neighbour test stays on the powers because LOG keeps only 8 bits below the leading one. A neighbour just above the
+maximum (P = 2^20 + 1 against 2^20, for example) has the same LOG and would pass a test on the logs. Three equal logs,
+as in a window of zero power, fail the curvature test. LOG never decreases with P, so lm and lp are at most l0 and
+\|num\| <= den / 2. For a 30-bit power den is at most 4 x 7,679 = 30,716, so s is 0 and \|256 num_s\| stays below
+2^21. The 24-bit signed divide has room to spare.
+
+For example, p0 = 1000, pm = 600 and pp = 800 give l0 = 2,551, lm = 2,363 and lp = 2,469, so num = 106, den = 540 and
+q = 50, an offset of 0.195 pixel. The vertex of the exact Gaussian through the three powers is at 0.196, while a
+parabola through the powers themselves would put it at 0.167.
+
+The divides run in the order a.u, a.v, b.u, b.v, and an invalid axis takes no time.
+
+Fit accuracy
+~~~~~~~~~~~~
+
+A parabola through the powers pulls the offset toward the whole pixel. In the model it read strain at 0.5 to 0.66 of
+its value (e_xx 0.0232 for 0.035 in the workload case, largest error 0.0124), which is why the fit works on log2 P. A
+peak close to a Gaussian is close to a parabola in log2 P, and the model places a sampled Gaussian peak within 2/256
+pixel. The ``model/make_cases.py`` output for the cases in the repository gives the following recovery, where the error
+is the largest absolute difference over the four deformation entries and only frames with a known strain and both
+vectors valid count.
+
++------------------+--------------------------+------------------------------------------+---------------+
+| Case             | Frames counted           | Strain used                              | Largest error |
++==================+==========================+==========================================+===============+
+| workload         | 8                        | e_xx 0 to 0.035, e_xy 0 to 0.014,        | 0.0049        |
+|                  |                          | e_yy 0 to -0.021                         |               |
++------------------+--------------------------+------------------------------------------+---------------+
+| lines            | 20                       | Rotations of -8 to 9 degrees             | 0.0053        |
++------------------+--------------------------+------------------------------------------+---------------+
+| long_line        | 261                      | e_xx = -e_yy from 0 to 0.02              | 0.0056        |
++------------------+--------------------------+------------------------------------------+---------------+
+| config_change    | 6                        | One strain, two references 2% apart      | 0.0072        |
++------------------+--------------------------+------------------------------------------+---------------+
+
+The last workload frame, for example, was made with (e_xx, e_xy, e_yx, e_yy) = (0.0350, 0.0140, 0, -0.0210) and reads
+(0.0328, 0.0149, -0.0002, -0.0258). Frames without strain read about -0.003 on e_xx and -0.004 on e_yy, an offset
+that accounts for much of the remaining error. The model's own self-check holds lattices with vectors of 8 to 18
+pixels under strains up to 0.05 to an error of 0.008.
+
+Divider
+-------
+
+``csm_divider`` follows the restoring MulticycleDiv of the smolarith API documentation, section Division, with WIDTH =
+24 and signed operands. A divide starts when ``inp_valid`` and ``inp_ready`` are both 1, and its result is ready WIDTH
++ 3 = 27 cycles later (sign conversion, one quotient bit per cycle, conversion back). The quotient truncates toward
+zero and the remainder has the sign of the dividend. A divide by zero gives an all-ones quotient and the dividend as
+remainder, and -2^23 / -1 gives -2^23 with remainder 0. The fit never divides by zero, since den_s > 0 for a valid
+axis.
+
+Tracker
+-------
+
+A window center is the rounded vector, rnd(V) = ((V + 128) >> 8) mod 64 as signed 6-bit, computed in 15 bits. All
+center arithmetic is mod 64. Each vector has a track value T, which is its refined vector when its flag is clear and
+center x 256 when the flag is set, so that a failed vector keeps the window it was searched in.
+
+The previous-line memory (``fakeram_256x64``) holds, at position index p, the track values {b_y, b_x, a_y, a_x}, each
+sign-extended to 16 bits with a_x in [15:0]. The tracker keeps the previous line's length prev_len and the current
+line's length cur_len (0 to 256), the index within the line (0 to 256, saturating), the 8-bit position (wrapping), the
+previous line's entry at the current index (prev_cur) and the last frame's track values.
+
+Prepare, for frame N, after frame N-1 has finished:
+
+* A new line starts when the descriptor has ``sol`` or ``scan_start``. Then prev_len becomes 0 after a scan start and
+  cur_len otherwise, and cur_len, index and position become 0. If prev_len > 0, entry 0 is read as R0, the center is
+  rnd(R0) and prev_cur = R0. Otherwise the center is rnd of the start vector.
+* Otherwise index = min(index + 1, 256) and position = position + 1 (mod 256). If index < prev_len, entry index is
+  read as Rp, the center is rnd(T_last) + rnd(Rp) - rnd(prev_cur) and prev_cur = Rp. Otherwise the center is
+  rnd(T_last).
+
+Both vectors and both components are handled alike. In words, the window follows the last position and adds the step
+that the previous line made between the same two positions.
+
+Finish, for frame N, after the peak unit's result: the tracker forms T for each vector, the deformation and the
+record. If index < 256 it writes T to entry index and sets cur_len = index + 1. Then T_last = T.
+
+The deformation is E = M Rinv - I, with M = [[a_x, b_x], [a_y, b_y]] in Q6.8 and Rinv the inverse reference matrix
+(``rinv_xx`` to ``rinv_yy``, signed with 16 fraction bits). In Q.24::
+
+    e_xx = a_x rinv_xx + b_x rinv_yx - 2^24        e_xy = a_x rinv_xy + b_x rinv_yy
+    e_yx = a_y rinv_xx + b_y rinv_yx               e_yy = a_y rinv_xy + b_y rinv_yy - 2^24
+
+Each entry is rounded to Q.13 as (e + 1024) >> 11 (arithmetic) and saturated to -8,192 to 8,191. A clipped entry sets
+the record's ``deformation_saturated`` flag. One multiplier, used eight times in turn, forms the products.
+
+Result output
+-------------
+
+The record goes into an output register with one skid entry behind it, so two records can wait. ``result_ready``
+enters a port register like every input, so the block learns one cycle late whether an offered record was taken. The
+output therefore offers a record for one cycle and checks the registered ready before offering again, which is why
+``result_valid`` is high at most every second cycle.
+
+Register port
+-------------
+
+``csm_register_port`` runs on ``reg_clk`` and ``csm_register_bank`` on ``clk``. The request is synchronized into clk
+by two flops, the clk side performs the access and raises its acknowledge, and the acknowledge is synchronized back by
+two flops. Address, direction and data are held stable while the synchronized request is high, so they cross as
+qualified signals. The read data is captured on the reg_clk side from the clk side's held value, qualified by the
+synchronized acknowledge. The configuration registers have a pending set that the port writes and an active set that
+``COMMIT`` loads.
+
+Pass-through
+------------
+
+``csm_pass_through`` has two flop stages with no reset, no enable and no clock gate, so in normal operation
+``pt_out_*`` equals ``pt_in_*`` exactly two cycles later, whatever the state of either reset. The downstream taps
+count cycles, which is why nothing may ever hold or clear these stages.
+
+
+Memories
+========
+
++----------------------------+--------------------+----------+------------------------------------------------------+
+| Group                      | Macro              | Count    | Contents                                             |
++============================+====================+==========+======================================================+
+| Transpose, halves A and B, | fakeram_256x128    | 8        | 1,024 complex samples per bank, four 32-bit samples  |
+| banks 0 to 3               |                    |          | per word                                             |
++----------------------------+--------------------+----------+------------------------------------------------------+
+| Window quadrant            | fakeram_256x64     | 1        | 32x32 coefficients of 16 bits, four per word         |
++----------------------------+--------------------+----------+------------------------------------------------------+
+| Previous-line vectors      | fakeram_256x64     | 1        | Four 16-bit track values for each of 256 positions   |
++----------------------------+--------------------+----------+------------------------------------------------------+
+
+The macros are single ported, have no write mask and register their read data inside, so data is valid the cycle after
+a read. Every macro is used behind ``csm_sram_256x128`` or ``csm_sram_256x64``. Their contents are not reset.
+
+
+Clocks
+======
+
++------------+----------------+--------------------------------+------------------------------------------+
+| Clock      | Port           | Period                         | Drives                                   |
++============+================+================================+==========================================+
+| clk        | clk            | 888.9 ps (func), 10 ns (shift) | Datapath, SRAMs, register bank,          |
+|            |                |                                | pass-through                             |
++------------+----------------+--------------------------------+------------------------------------------+
+| reg_clk    | reg_clk        | 10 ns                          | Register port, asynchronous to clk       |
++------------+----------------+--------------------------------+------------------------------------------+
+
+Uncertainty is 27 ps for setup and 8 ps for hold, with 5% OCV on cells and nets. Setup is closed at SS (0.63 V, 100 C)
+and hold at SS and FF. The only crossings are the register handshake and the two reset synchronizers, all through
+``csm_synchronizer`` or ``csm_reset_synchronizer``.
+
+
+Resets
+======
+
+Each reset pin goes to a ``csm_reset_synchronizer`` in its own domain, which synchronizes both assertion and release.
+Two flops sample the pin. ``warning`` is taken after the second flop and ``reset`` after a third, one cycle later.
+Every flop uses the synchronous, active-high ``reset`` or no reset at all, since the kit's scan flops have no
+asynchronous reset. The port handshake outputs (``frame_ready``, ``result_valid`` and ``reg_ack``) are forced low by
+``warning``. They therefore fall at a clock edge, one cycle before the logic behind them is cleared, and no port
+accepts a transfer while that logic is in reset. In test mode both outputs follow the pin directly.
+
+Each domain also synchronizes the other domain's reset. That copy resets only the handshake flops, so each handshake
+flop is cleared by its own domain's reset or by the other one.
+
++----------------------+--------------------------------------------+--------------------------------------------+
+| Effect on            | rst_n alone                                | reg_rst_n alone                            |
++======================+============================================+============================================+
+| clk domain           | Everything except the pass-through is      | Only the clk side's handshake flops are    |
+|                      | cleared. Frames in flight and unsent       | cleared. Registers and the engine run on.  |
+|                      | records are lost, registers return to      |                                            |
+|                      | their reset values and the scan-start flag |                                            |
+|                      | is set.                                    |                                            |
++----------------------+--------------------------------------------+--------------------------------------------+
+| reg_clk domain       | Handshake flops are cleared through the    | Everything is cleared.                     |
+|                      | synchronized copy, and reg_ack is forced   |                                            |
+|                      | low.                                       |                                            |
++----------------------+--------------------------------------------+--------------------------------------------+
+| Register transfer in | Carried out in full after both sides are   | Abandoned. A write may or may not have     |
+| flight               | out of reset, unless it was already        | landed, and a read returns nothing.        |
+|                      | acknowledged.                              |                                            |
++----------------------+--------------------------------------------+--------------------------------------------+
+| Streams and          | frame_ready and result_valid are forced    | Not affected.                              |
+| pass-through         | low. The pass-through runs on.             |                                            |
++----------------------+--------------------------------------------+--------------------------------------------+
+
+When both are asserted, each domain is cleared as under its own reset. The port-level outcomes of every case are in
+the interface document, section Resets.
+
+Minimum length
+--------------
+
+Each reset pin must be held low for at least 40 ns, four ``reg_clk`` periods. A low pulse of four periods spans at
+least four reg_clk edges. The first and the last may fall into a flop's setup window and go either way, so at least
+two edges sample the pin cleanly low, in the pin's own synchronizer and in the other domain's copy alike. The internal
+reset is then asserted for at least two reg_clk cycles, and for at least 40 clk cycles. Every flop is cleared in one
+cycle. The second cycle lets the clk side's acknowledge, which falls within three clk cycles, be sampled low by the
+acknowledge synchronizer before the reg_clk side is released. The register bank also waits for a low request after its
+reset, so a stale request is never carried out. A pulse of two periods could be missed entirely in the worst phase.
+
+The reset state sets the scan-start flag and disables the window (``PEAK_CONTROL`` = 1), so the first frame after a
+reset starts a new scan from the start vectors and never uses an unloaded window memory.
+
+
+Modes, scan and clock gating
+============================
+
++------------+--------------+--------------+--------------------------------------------------------------------+
+| Mode       | scan_en      | test_mode    | Use                                                                |
++============+==============+==============+====================================================================+
+| func       | 0            | 0            | Normal operation, clk at 1.125 GHz, reg_clk at 100 MHz.            |
++------------+--------------+--------------+--------------------------------------------------------------------+
+| shift      | 1            | 1            | Scan shift, clk and reg_clk at 100 MHz, reset synchronizers        |
+|            |              |              | bypassed.                                                          |
++------------+--------------+--------------+--------------------------------------------------------------------+
+
+The flow replaces every flop except the synchronizer stages by a scan flop and stitches 16 chains. Chains 0 to 14 hold
+clk flops and chain 15 the reg_clk flops. The RTL only carries ``scan_in`` and ``scan_out`` (tied low), and the flow
+connects them.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``csm_clock_gate``, used where a wide register group loads rarely
+(the peak unit's captured powers, for example). The gate's test enable is ``scan_en``, so every gated register shifts
+in shift mode. The pass-through and the synchronizers are never gated.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The two macro types measure 16.72 x 84 um (``fakeram_256x128``) and 16.72 x 42 um (``fakeram_256x64``) in the kit.
+Eight of the first and two of the second cover 8 x 1,404.5 + 2 x 702.2 = 12,640 um2. With about 6,800 um2 of standard
+cells (an estimate for 50,000 cells at two lanes) and the requirements' 52% starting utilization, counted as cells
+plus macros over the core, the core is (6,800 + 12,640) / 0.52, about 37,400 um2. At the required ratio of about 2.1:1
+this gives roughly 280 x 134 um. The final outline comes from the trial synthesis and is fixed at RTL freeze.
+
+Regions
+-------
+
++------------------------+--------------------------------------+----------------------------------------------------+
+| Region                 | Place                                | Contents                                           |
++========================+======================================+====================================================+
+| Pass-through lane      | South strip, full width, 16 um       | Stage 1 at the west end, stage 2 at the east end,  |
+|                        |                                      | their repeaters. Nothing else is placed here.      |
++------------------------+--------------------------------------+----------------------------------------------------+
+| FFT band               | Above the lane, 34 um                | FFT with its input and output near the centre of   |
+|                        |                                      | the row, sequencer, bank select.                   |
++------------------------+--------------------------------------+----------------------------------------------------+
+| Transpose row          | North edge, centre, 84 um high       | Eight macros in four bank channels.                |
++------------------------+--------------------------------------+----------------------------------------------------+
+| West region            | West of the row, about 45 um         | Frame input registers at the pins, front end,      |
+|                        |                                      | window memory (pins east), register bank.          |
++------------------------+--------------------------------------+----------------------------------------------------+
+| East region            | East of the row, about 45 um         | Peak unit, divider, tracker, previous-line memory  |
+|                        |                                      | (pins west), result registers under the result     |
+|                        |                                      | pins.                                              |
++------------------------+--------------------------------------+----------------------------------------------------+
+
+The heights add up to 16 + 34 + 84 = 134 um. In each bank channel, bank b of half A (mirrored, pins east) faces bank b
+of half B (pins west) across about 14 um of channel logic, so a channel is 16.72 + 14 + 16.72 = 47.4 um wide and the
+row 190 um. That leaves about 45 um on each side at a 280 um width.
+
+The pass-through shares M4 to M7 with the transpose crossbar and the FFT, so it gets a lane of its own. Its 258 wires
+run straight along the lane on M4 and M6. Its pins use both layers on the lane's edge. At two-track spacing (96 nm on
+M4, 128 nm on M6) 16 um holds 166 + 125 = 291 pins, 33 more than needed. A 12 um lane would hold only 218. The clock
+enters from the south and crosses the lane on vertical layers.
+
+Pins
+----
+
++--------------------------------+------------------------------------------------+
+| Interface                      | Side                                           |
++================================+================================================+
+| Frame input                    | West, above the lane                           |
++--------------------------------+------------------------------------------------+
+| Pass-through entry             | West, in the lane                              |
++--------------------------------+------------------------------------------------+
+| Pass-through exit              | East, in the lane (revision: south edge,       |
+|                                | eastern half)                                  |
++--------------------------------+------------------------------------------------+
+| Results                        | North, east part                               |
++--------------------------------+------------------------------------------------+
+| Register port and scan         | North, west part                               |
++--------------------------------+------------------------------------------------+
+| clk and rst_n                  | South, west of centre                          |
++--------------------------------+------------------------------------------------+
+
+The top-level I/O revision is designed in now. The frame input flops sit at their pins, so the larger input budget
+costs only wire that is already short. Stage 2 sits at the lane's east end, and the revised exit pins go on the south
+edge directly below it. The new output nets stay short and the lane never carries a second copy of the bus. The
+integration notes give the details.
+
+
+Power grid
+==========
+
+The grid has M1 and M2 followpins on the cell rows, M5 straps (which also reach the macros' M4 power pins) and an
+M8/M9 mesh, joined by via stacks. M6 and M7 carry no straps, because the lane and the crossbar need their tracks.
+Signals stay on M1 to M7.
+
+For static IR drop we assume that the chip's bump array feeds each rail through 16 um pads on a 50 um pitch, with VDD
+and VSS offset by 25 um. The sign-off configuration therefore uses the M9 points under each pad as sources, not every
+strap. A 280 x 134 um core holds about 15 such points per rail (an estimate, depending on where the array falls).
+
+The limit is 3% static drop per rail, with the macros at 3 mW (``fakeram_256x128``) and 1.5 mW (``fakeram_256x64``),
+27 mW together. The block's power density is about 2 W/mm2 (an estimate), so the margin is thin. The grid is measured
+at the first routed run, and M7 straps are added over the macro row if the drop exceeds 2.5%.
+
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
++--------------------------------------------------------------+----------------+
+| Term                                                         | ps             |
++==============================================================+================+
+| Clock period                                                 | 888.9          |
++--------------------------------------------------------------+----------------+
+| Setup uncertainty                                            | -27            |
++--------------------------------------------------------------+----------------+
+| Scan flop clock to output, SS, derated (estimate)            | -85            |
++--------------------------------------------------------------+----------------+
+| Setup of the capturing scan flop (estimate)                  | -35            |
++--------------------------------------------------------------+----------------+
+| 5% OCV on the clock branches and the data path (estimate)    | about -50      |
++--------------------------------------------------------------+----------------+
+| Left for logic and wire in one stage                         | about 690      |
++--------------------------------------------------------------+----------------+
+
+The pipeline depths are set against about 690 ps, so no stage holds more than one 16-bit add and a multiplexer or one
+stage of a pipelined multiplier. The complex multipliers take three stages, and the log and the window multiply two
+each. The transpose read is the tightest stage. The macro's clock to data is 218 ps in its typical-only model, derated
+by 10% to 240 ps (an estimate), and the half and sample select with a short wire must fit in the rest. The channel to
+FFT stage carries up to 110 um of wire. The macros' 50 ps hold is met by clocking them ahead of the channel registers,
+not with hold buffers. These are starting points, and placed timing decides.
+
+Synthesis starts from LVT cells and uses SLVT only on critical paths, within the 32% limit of the requirements.
+
+Port budgets
+------------
+
+Every data port goes straight to or comes straight from a flop. The inside share is the period less the budget and the
+setup uncertainty.
+
++------------------------------------+----------------------+----------------------+------------------------+
+| Ports                              | Outside budget       | Inside share         | Mode                   |
++====================================+======================+======================+========================+
+| ``frame_*``, ``result_*``          | 355 ps               | 507 ps               | func                   |
++------------------------------------+----------------------+----------------------+------------------------+
+| ``pt_in_*``, ``pt_out_*``          | 355 ps               | 507 ps               | func                   |
++------------------------------------+----------------------+----------------------+------------------------+
+| ``reg_*``                          | 4 ns                 | 5.97 ns              | func                   |
++------------------------------------+----------------------+----------------------+------------------------+
+| ``scan_*``                         | 356 ps (40%)         | 506 ps               | func                   |
++------------------------------------+----------------------+----------------------+------------------------+
+| every port                         | 4 ns (40%)           | 5.97 ns              | shift                  |
++------------------------------------+----------------------+----------------------+------------------------+
+| ``frame_*`` inputs, revision       | 460 ps               | 402 ps               | func                   |
++------------------------------------+----------------------+----------------------+------------------------+
+| ``pt_out_*``, revision             | 445 ps               | 417 ps               | func                   |
++------------------------------------+----------------------+----------------------+------------------------+
+
+The revision adds 105 ps to the frame inputs and 90 ps to the pass-through outputs. The base is therefore closed with
+at least 130 ps of slack on the frame inputs and 120 ps on the pass-through outputs, which leaves 25 ps and 30 ps for
+the revision's own changes. The base database is also timed with the revision's budgets.
+
+
+Sizes and margins
+=================
+
++------------------------------------------+------------------------------------------------------------------+
+| Item                                     | Derivation                                                       |
++==========================================+==================================================================+
+| Frame period                             | 128 slots of S cycles, 4,096 cycles at two lanes, 8,192 at one.  |
++------------------------------------------+------------------------------------------------------------------+
+| Tracking budget                          | 424 cycles at two lanes and 348 at one for the sum of D_in,      |
+|                                          | L_FFT, T_peak and T_tracker.                                     |
++------------------------------------------+------------------------------------------------------------------+
+| Gap                                      | G = ceil((L_FFT + 8) / S) + 1, 3 for the expected latencies.     |
++------------------------------------------+------------------------------------------------------------------+
+| Transpose buffer                         | 8 banks x 256 words x 4 samples = 8,192 samples, two frames      |
+|                                          | exactly.                                                         |
++------------------------------------------+------------------------------------------------------------------+
+| Window memory                            | 32 x 32 coefficients / 4 per word = 256 words exactly.           |
++------------------------------------------+------------------------------------------------------------------+
+| Previous-line memory                     | 256 positions, one word each.                                    |
++------------------------------------------+------------------------------------------------------------------+
+| Row buffer                               | 32 beats x 32 bits.                                              |
++------------------------------------------+------------------------------------------------------------------+
+| FFT components                           | 16 bits signed, input modulus at most 16,380.                    |
++------------------------------------------+------------------------------------------------------------------+
+| Power                                    | Modulus below about 16,384, so P < 2^29, kept in 30 bits.        |
++------------------------------------------+------------------------------------------------------------------+
+| Log power                                | 256 x 29 + 255 = 7,679 at most for 30 bits, kept in 14 bits.     |
++------------------------------------------+------------------------------------------------------------------+
+| Divider                                  | den <= 30,716 < 2^15, so s = 0, and \|256 num_s\| < 2^21 within  |
+|                                          | WIDTH = 24, 4 x 27 = 108 cycles per frame.                       |
++------------------------------------------+------------------------------------------------------------------+
+| Record                                   | 8 + 8 + 4 x 14 + 4 x 14 = 128 bits.                              |
++------------------------------------------+------------------------------------------------------------------+
+| Result buffer                            | Two records, matched by two credits.                             |
++------------------------------------------+------------------------------------------------------------------+
+| Macro area                               | 12,640 um2 from the kit's macro sizes.                           |
++------------------------------------------+------------------------------------------------------------------+
+| Core                                     | About 37,400 um2 at 52%, about 280 x 134 um (estimate).          |
++------------------------------------------+------------------------------------------------------------------+
+| Lane                                     | 291 pin sites for 258 pins at 16 um.                             |
++------------------------------------------+------------------------------------------------------------------+
+| Revision slack                           | 130 - 105 = 25 ps on frame inputs, 120 - 90 = 30 ps on           |
+|                                          | pass-through outputs.                                            |
++------------------------------------------+------------------------------------------------------------------+
+| Reset                                    | 40 ns, at least two clean reg_clk samples.                       |
++------------------------------------------+------------------------------------------------------------------+

@@ -1,0 +1,66 @@
+# Flow settings, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Synthesis
+set clock_period 888.9
+set main_flavour L
+set allowed_flavours {L SL}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN, whose twin is SDFH.
+# The adder cells are kept out because they were slow at this clock.
+set synth_dont_use {
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+  FAx1_ASAP7_75t_* HAxp5_ASAP7_75t_*
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+}
+
+# Scan
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_exempt_modules {csm_synchronizer csm_reset_synchronizer}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect_ratio 2.1
+set core_margin 1.62
+set lane_height 16.0
+set lane_end_density 0.55
+set channel_width 14.0
+set macro_halo 1.08
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set pin_depth 0.4
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.08
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 10.8
+
+# Placement
+set repair_dont_use {
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* FAx1_ASAP7_75t_* HAxp5_ASAP7_75t_*
+  *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R
+}
+set place_density 0.62
+set place_threads 4
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
