@@ -50,7 +50,7 @@ endef
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 
 $(BUILD_DIR)/synth.key: FORCE
-	$(call key,top $(DESIGN) lanes $(FFT_LANES),$(RTL_FILES) flow/synth.tcl)
+	$(call key,top $(DESIGN) lanes $(FFT_LANES),$(RTL_FILES) flow/synth.tcl flow/settings.tcl)
 
 $(BUILD_DIR)/scan.key: $(BUILD_DIR)/synth.v FORCE
 	$(call key,scan,$< flow/scan.tcl $(FLOW_COMMON))
@@ -78,16 +78,16 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key $(LIBERTY)
 	TOP=$(DESIGN) FFT_LANES=$(FFT_LANES) RTL_FILES="$(RTL_FILES)" \
 	  $(call run,synth,yosys -c flow/synth.tcl)
 
-$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.key
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.key | $(LIBERTY)
 	TOP=$(DESIGN) $(call run,scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key | $(LIBERTY)
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.key
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.key | $(LIBERTY)
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key | $(LIBERTY)
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
 # Own checks of the plan's targets

@@ -144,8 +144,13 @@ proc adopt_lane_cells {} {
 set mode_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $mode_ports
 
-# Synthesis buffers go, port buffers come
+# Synthesis buffers go, port buffers come, and each constant load gets its own tie cell
 remove_buffers
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
 buffer_ports -inputs -outputs
 adopt_lane_cells
 

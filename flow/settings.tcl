@@ -59,7 +59,6 @@ set repair_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R
 }
 set place_density 0.62
-set place_threads 4
 
 # Routing
 set signal_layers {M2 M7}

@@ -32,8 +32,11 @@ yosys read_slang --top $top --keep-hierarchy --ignore-assertions \
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis, every module kept
-synth -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
+# Clock gates and macros stay as instantiated
+setattr -set keep 1 t:$clock_gate_cell t:fakeram_*
+
+# Generic synthesis, every module kept; constants still cross module boundaries
+synth -top $top -noabc -booth -hieropt -extra-map +/choices/kogge-stone.v
 
 # Registers are named after the signal they hold, before mapping renames them
 yosys rename -wire -suffix _reg t:\$_*DFF*
@@ -67,9 +70,6 @@ opt_clean -purge
 # Constants and feedthroughs
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
-
-# Clock gates and macros stay as instantiated
-setattr -set keep 1 t:$clock_gate_cell t:fakeram_*
 
 # Reports
 tee -o [file join $build_dir synth_check.txt] check -mapped

@@ -6,7 +6,8 @@
 module csm
   import csm_pkg::*;
 #(
-  parameter int FFT_LANES = 2
+  // One sample per cycle, chosen by cell count at the trial synthesis
+  parameter int FFT_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -82,7 +82,7 @@ module csm_front_end #(
     .read_data   (window_word)
   );
 
-  // The bank lowers its request at the edge where it sees the done pulse
+  // The done pulse holds off a second write until the bank has lowered its request
   always_ff @(posedge clk) begin
     if (reset) begin
       window_write_done <= 1'b0;
@@ -92,9 +92,10 @@ module csm_front_end #(
   end
 
   // Clamp and leading one
-  logic                      clamp_valid;
-  logic                      clamp_fresh;
-  logic                      clamp_enable;
+  // A clamped value of zero (count and floor both 0) gives exponent 0 and fraction 0, the same log as 1.
+  logic                       clamp_valid;
+  logic                       clamp_fresh;
+  logic                       clamp_enable;
   logic [FFT_LANES-1:0][15:0] clamp_value;
   logic [FFT_LANES-1:0][3:0]  clamp_exponent;
   logic [FFT_LANES-1:0][1:0]  clamp_select;
@@ -122,10 +123,9 @@ module csm_front_end #(
   end
 
   // Table lookup and window coefficient
-  // A clamped value of zero (count and floor both 0) gives exponent 0 and fraction 0, the same log as 1.
-  logic                      log_valid;
-  logic [63:0]               held_word;
-  logic [63:0]               current_word;
+  logic                       log_valid;
+  logic [63:0]                held_word;
+  logic [63:0]                current_word;
   logic [FFT_LANES-1:0][11:0] log_value;
   logic [FFT_LANES-1:0][15:0] log_weight;
 
@@ -153,8 +153,8 @@ module csm_front_end #(
     end
   end
 
-  // Window multiply, two stages of 12 x 8 bits
-  logic                      product_valid;
+  // Window multiply, two 12 x 8 bit partial products
+  logic                       product_valid;
   logic [FFT_LANES-1:0][19:0] product_low;
   logic [FFT_LANES-1:0][19:0] product_high;
 
@@ -175,7 +175,7 @@ module csm_front_end #(
     end
   end
 
-  // Rounded sample
+  // Sum of the partial products, rounded
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < FFT_LANES; lane++) begin
       logic [27:0] total;

@@ -1,7 +1,7 @@
-// Result port: output register plus one skid entry for 128-bit records.
-// result_ready goes straight into a flop, so we only learn one cycle later whether an offered
-// record was taken. To avoid sending a record twice, result_valid is therefore high for one cycle
-// and low for the next while the registered ready is checked; a record not taken is offered again.
+// Result port: a valid/ready stream with the output register and one skid entry for 128-bit records.
+// The output register loads whenever it is empty or its record is taken, from the skid entry when that
+// holds a record and from the tracker otherwise, so records can leave back to back. A record that
+// arrives while the port stalls waits in the skid entry, and the tracker sees a registered ready.
 module csm_result_output (
   input  logic         clk,
   input  logic         reset,
@@ -20,68 +20,50 @@ module csm_result_output (
   output logic         record_sent
 );
 
-  logic         ready_port;
-  logic         offered;
   logic         head_full;
   logic         skid_full;
   logic [127:0] skid_data;
 
-  logic         sent;
   logic         push;
-  logic         head_full_next;
-  logic         skid_full_next;
+  logic         take;
+  logic         load;
+  logic         next_full;
 
-  // port register
-  always_ff @(posedge clk) begin
-    ready_port <= result_ready;
-  end
+  assign push      = record_valid && record_ready;
+  assign next_full = skid_full || push;
 
-  assign sent = offered && ready_port;
-  assign push = record_valid && record_ready;
-
-  always_comb begin
-    head_full_next = head_full;
-    skid_full_next = skid_full;
-    if (sent) begin
-      head_full_next = skid_full || push;
-      skid_full_next = skid_full && push;
-    end else if (push) begin
-      head_full_next = 1'b1;
-      skid_full_next = head_full;
-    end
-  end
+  // result_ready is the one port input that reaches logic before a flop: one gate, then the load muxes
+  assign take = result_valid && result_ready;
+  assign load = !head_full || take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      offered      <= 1'b0;
       head_full    <= 1'b0;
       skid_full    <= 1'b0;
       result_valid <= 1'b0;
       record_ready <= 1'b0;
       record_sent  <= 1'b0;
     end else begin
-      offered      <= result_valid;
-      head_full    <= head_full_next;
-      skid_full    <= skid_full_next;
-      result_valid <= head_full_next && !result_valid && !port_block;
-      record_ready <= !skid_full_next;
-      record_sent  <= sent;
+      record_sent <= take;
+      if (load) begin
+        head_full    <= next_full;
+        skid_full    <= 1'b0;
+        result_valid <= next_full && !port_block;
+        record_ready <= 1'b1;
+      end else begin
+        skid_full    <= next_full;
+        result_valid <= !port_block;
+        record_ready <= !next_full;
+      end
     end
   end
 
-  // head update, never while the head is offered
+  // A push always finds the skid entry empty, so it may be written on every push
   always_ff @(posedge clk) begin
-    if (sent) begin
-      if (skid_full) begin
-        result_data <= skid_data;
-      end else if (push) begin
-        result_data <= record_data;
-      end
-    end else if (push && !head_full) begin
-      result_data <= record_data;
+    if (load) begin
+      result_data <= skid_full ? skid_data : record_data;
     end
-
-    if (push && head_full && !sent) begin
+    if (push) begin
       skid_data <= record_data;
     end
   end
