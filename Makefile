@@ -1,22 +1,22 @@
 # Karlskrona-CSM build
 
 DESIGN := csm
-FFT_LANES ?= 2
+FFT_LANES ?= 1
 
 BUILD ?= build
 BUILD_DIR := $(BUILD)/$(DESIGN)
 LIB_DIR := $(BUILD)/lib
 
 THREADS ?= 4
-PLACE_THREADS ?= 4
+PLACE_THREADS ?= 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-export BUILD_DIR LIB_DIR PLACE_THREADS
+export BUILD_DIR LIB_DIR THREADS PLACE_THREADS
 
-.PHONY: all synth scan floorplan pdn place checks check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,14 +61,20 @@ $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/scan.odb FORCE
 $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call key,pdn,$< flow/pdn.tcl $(FLOW_COMMON))
 
-$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.odb FORCE
-	$(call key,place,$< flow/place.tcl $(FLOW_COMMON) constraints/func.sdc)
+PLACE_COMMON := $(FLOW_COMMON) flow/checks.tcl flow/lane.tcl constraints/func.sdc
+
+$(BUILD_DIR)/global_place.key: $(BUILD_DIR)/pdn.odb FORCE
+	$(call key,global_place threads $(PLACE_THREADS),$< flow/global_place.tcl $(PLACE_COMMON))
+
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/global_place.odb FORCE
+	$(call key,place,$< flow/place.tcl $(PLACE_COMMON))
 
 # Stages
 synth: $(BUILD_DIR)/synth.v
 scan: $(BUILD_DIR)/scan.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
+global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
 
 # Each stage logs to its own file and shows the log's end when it fails
@@ -87,6 +93,9 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key | $(LIBERTY)
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.key | $(LIBERTY)
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.key | $(LIBERTY)
+	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key | $(LIBERTY)
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
@@ -102,11 +111,29 @@ check-slvt: $(BUILD_DIR)/place.odb
 check-floorplan: $(BUILD_DIR)/place.odb
 	DATABASE=$< SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
-early: $(BUILD_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $<
+# Picture of the placed design, cells from the kit's LEFs
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-ci: place checks early
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+picture: runs/$(DESIGN)_placed.png
+
+runs/$(DESIGN)_placed.png: $(BUILD_DIR)/place.odb scripts/layout_picture.py
+	$(call run,picture,klayout -zz -r scripts/layout_picture.py -rd def_path=$(BUILD_DIR)/place.def \
+	  -rd lef_paths="$(KIT_LEFS)" -rd png_path=$@)
+	@tail -1 $(BUILD_DIR)/picture.log
+
+# Sign-off, each run in a folder of its own
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF_DIR := $(BUILD)/signoff
+
+early: $(BUILD_DIR)/place.odb
+	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
+
+signoff-function: FORCE
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+ci: place checks early signoff-function
 
 clean:
 	rm -rf $(BUILD_DIR)

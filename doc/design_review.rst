@@ -31,7 +31,10 @@ flow step that covers it.
 |         | and n+32 received pixels x and x+1,   |          | natural order and the FFT separates    |                            |
 |         | so every row came out wrong.          |          | the lanes. Banks follow row bits 0 and |                            |
 |         |                                       |          | 1, so a column read of rows r and r+1  |                            |
-|         |                                       |          | hits two banks.                        |                            |
+|         |                                       |          | hits two banks. The finding applies to |                            |
+|         |                                       |          | the two-lane build. At one lane, as    |                            |
+|         |                                       |          | built, the impulse run still checks    |                            |
+|         |                                       |          | that rows and columns pair up.         |                            |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+
 | R5      | ``reg_ack`` rose with a zero          | medium   | Handshake flops are cleared by both    | reset_core, reset_register |
 |         | ``reg_rdata`` while the core was in   |          | resets. A transfer not yet             |                            |
@@ -49,7 +52,8 @@ flow step that covers it.
 | R7      | Nothing checked the tracking bound,   | medium   | The bench prints and asserts           | workload                   |
 |         | so a design with 3,000 cycles from    |          | ``track_cycles``, and the              |                            |
 |         | last pixel to result would have       |          | specification's limits hold it to      |                            |
-|         | passed.                               |          | 2,600 cycles (4,700 at one lane).      |                            |
+|         | passed.                               |          | 4,700 cycles at one lane as built      |                            |
+|         |                                       |          | (2,600 at two).                        |                            |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+
 | R8      | A 12 um lane holds only 218 of the    | medium   | The lane is 16 um (291 pin sites) and  | floorplan check in CI      |
 |         | 258 pass-through pins at two-track    |          | the FFT band 34 um.                    |                            |
@@ -77,7 +81,9 @@ flow step that covers it.
 | R13     | The cell ceiling of 100,000 is twice  | not      | Synthesis settings alone move the      | signoff run --early in CI  |
 |         | the estimate, so a netlist far above  | changed  | count by half. The count at first      |                            |
 |         | the plan still passes the size check. |          | synthesis and the FFT_LANES choice     |                            |
-|         |                                       |          | hold the size.                         |                            |
+|         |                                       |          | hold the size. Trial synthesis gave    |                            |
+|         |                                       |          | 54,894 cells at one lane and 71,489 at |                            |
+|         |                                       |          | two, so one lane is built.             |                            |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+
 | R14     | The plan listed a project script for  | low      | Our script measures clock skew and     | the command's own clock    |
 |         | port skew, which the sign-off command |          | insertion delay over all sinks, SRAM   | check                      |

@@ -50,7 +50,9 @@ register port in the base revision.
 ``rst_n`` resets the engine and ``reg_rst_n`` the register port. Both are active low, may be asserted and released at
 any time, and must each stay low for at least 40 ns. Either may be applied alone. ``rst_n`` does not reset the
 pass-through. After ``rst_n`` the frame source must start again at a frame boundary, because the block counts beats
-from reset. ``result_valid`` also falls during ``rst_n`` without a transfer, and the consumer must accept that.
+from reset. ``result_valid`` also falls during ``rst_n`` without a transfer, and the consumer must accept that. The
+register master should be reset together with ``reg_rst_n``, because a ``reg_req`` that is still high when
+``reg_rst_n`` is released starts a new transfer.
 
 ``scan_en`` and ``test_mode`` must be 0 in normal operation. In scan shift both are 1, and ``test_mode`` lets
 ``rst_n`` and ``reg_rst_n`` drive the internal resets directly. The flow stitches 16 chains between ``scan_in`` and
@@ -64,16 +66,17 @@ The register port uses a four-phase handshake on ``reg_clk``. The master raises 
 ``reg_addr`` and ``reg_wdata`` held stable, the block raises ``reg_ack`` (with ``reg_rdata`` for a read), the master
 lowers ``reg_req`` and the block lowers ``reg_ack``. A transfer crosses into ``clk`` and back, so it takes several
 ``reg_clk`` cycles and the master must wait for ``reg_ack`` rather than count cycles. Configuration writes take effect
-on the next ``COMMIT``.
+on the next ``COMMIT``. ``CAPABILITY`` (0x03) reads 1, the FFT samples per cycle of this build, which gives a frame
+period of 8,192 ``clk`` cycles.
 
 
 Pass-through
 ============
 
 ``pt_out_*`` repeats ``pt_in_*`` exactly two ``clk`` cycles later. The two stages have no reset, no enable and no
-clock gate, so neither reset nor backpressure on the block's own streams ever disturbs the bus. In scan shift the
-stages are on the scan chains like every other flop except the synchronizer stages, so the bus carries no frames while
-``scan_en`` is 1.
+clock gate, so in func mode neither reset nor backpressure on the block's own streams ever disturbs the bus. In scan
+shift the stages are on the scan chains like every other flop except the synchronizer stages, so ``pt_out_*`` carries
+scan data while ``scan_en`` is 1.
 
 
 Power

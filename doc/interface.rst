@@ -11,8 +11,8 @@ The Karlskrona-CSM specification explains how the block computes the record.
 Ports
 =====
 
-Every input except the clocks, resets, ``scan_en``, ``test_mode`` and ``scan_in`` goes straight into a flop, and every
-output except ``scan_out`` comes straight from a flop.
+Every input except the clocks, resets, ``scan_en``, ``test_mode``, ``scan_in`` and ``result_ready`` (see Result
+stream) goes straight into a flop, and every output except ``scan_out`` comes straight from a flop.
 
 +------------------+--------+--------+----------+--------------------------------------------------------------------+
 | Port             | Dir    | Width  | Clock    | Description                                                        |
@@ -88,9 +88,11 @@ A frame is exactly 2,048 beats. Beat b carries row b / 32 and the pixels 2 (b mo
 row. Beat 845, for example, carries pixels 26 (in [15:0]) and 27 (in [31:16]) of row 26. ``frame_sof`` must be 1 on
 beat 0 and 0 on every other beat. ``frame_sol`` is read on beat 0 only.
 
-``frame_ready`` is 1 while the row buffer has room. At two FFT lanes a continuous source is accepted at one beat per
-cycle during a frame's row pass, and ``frame_ready`` is low for most of each column pass. A source that offers frames
-without pause therefore sees 2,048 beats accepted every 4,096 cycles at two lanes and every 8,192 cycles at one lane.
+``frame_ready`` is 1 while the row buffer has room. The block is built with one FFT lane (``CAPABILITY`` = 1). A
+continuous source is then accepted at one beat every second cycle on average during a frame's row pass, and
+``frame_ready`` is low for most of each column pass. A source that offers frames without pause therefore sees 2,048
+beats accepted every 8,192 cycles, about 137,000 frames per second. A two-lane build accepts one beat per cycle during
+the row pass and 2,048 beats every 4,096 cycles.
 
 The records depend only on the pixel data, the configuration that each frame takes and the order of the frames. Gaps
 in ``frame_valid`` and low ``result_ready`` change when records appear, never what they hold.
@@ -99,13 +101,16 @@ in ``frame_valid`` and low ``result_ready`` change when records appear, never wh
 Result stream
 =============
 
-A record is transferred at a rising edge of ``clk`` at which ``result_valid`` and ``result_ready`` are both 1. Each
-frame gives exactly one record, and records leave in frame order, none lost or repeated.
+The result port is a standard valid/ready stream. A record is transferred at a rising edge of ``clk`` at which
+``result_valid`` and ``result_ready`` are both 1. Each frame gives exactly one record, and records leave in frame
+order, none lost or repeated.
 
-``result_ready`` enters a port register, so the block learns only a cycle later whether an offered record was taken.
-``result_valid`` is therefore high for single cycles, at most every second cycle, and a record that was not taken is
-offered again. ``result_data`` holds the record from its first offer until it is taken. The consumer may hold
-``result_ready`` low for as long as it likes.
+Once ``result_valid`` is high, it stays high and ``result_data`` stays unchanged until the record is transferred. The
+next record can follow in the next cycle, so records can go back to back. Only ``rst_n`` drops ``result_valid``
+without a transfer (see Resets). The consumer may hold ``result_ready`` low for as long as it likes.
+
+``result_ready`` is the one stream input that is not registered at the pin. It drives the load enable of the block's
+output register through one gate, which lets the stream hold ``result_valid`` and still send back to back.
 
 Record
 ------
@@ -144,7 +149,8 @@ Flags
 | Bit      | Flag                     | Set when                                                           |
 +==========+==========================+====================================================================+
 | 8        | a_invalid                | The fit of vector a failed on either axis. Its offset on that axis |
-|          |                          | is 0 and the tracker keeps its window.                             |
+|          |                          | is 0 and the tracker keeps its window. The record still holds the  |
+|          |                          | measured vector.                                                   |
 +----------+--------------------------+--------------------------------------------------------------------+
 | 9        | b_invalid                | The same for vector b.                                             |
 +----------+--------------------------+--------------------------------------------------------------------+
@@ -165,9 +171,10 @@ Flags
 Pass-through
 ============
 
-In normal operation ``pt_out_data``, ``pt_out_valid`` and ``pt_out_sof`` equal ``pt_in_data``, ``pt_in_valid`` and
+In func mode ``pt_out_data``, ``pt_out_valid`` and ``pt_out_sof`` equal ``pt_in_data``, ``pt_in_valid`` and
 ``pt_in_sof`` exactly two ``clk`` cycles earlier, in every cycle and whatever the state of ``rst_n`` and
-``reg_rst_n``. There is no handshake.
+``reg_rst_n``. There is no handshake. The two stages are on the scan chains, so in shift mode ``pt_out_*`` carries
+scan data.
 
 
 Register port
@@ -208,6 +215,9 @@ Registers are 32 bits wide at word addresses. Unmapped addresses read 0 and igno
 |            |                  |              |              | block or a record not yet sent. [17] a framing error was |
 |            |                  |              |              | seen since reset, sticky.                                |
 +------------+------------------+--------------+--------------+----------------------------------------------------------+
+| 0x03       | CAPABILITY       | RO           | 0x1          | [1:0] FFT samples per cycle of the build, 1 as built (2  |
+|            |                  |              |              | in a two-lane build).                                    |
++------------+------------------+--------------+--------------+----------------------------------------------------------+
 | 0x04       | DOSE_FLOOR       | RW, pending  | 0x1          | [15:0] dose floor in counts.                             |
 +------------+------------------+--------------+--------------+----------------------------------------------------------+
 | 0x05       | PEAK_CONTROL     | RW, pending  | 0x1          | [0] search radius 2 (1) or 1 (0). [1] window enable.     |
@@ -225,8 +235,8 @@ Registers are 32 bits wide at word addresses. Unmapped addresses read 0 and igno
 +------------+------------------+--------------+--------------+----------------------------------------------------------+
 | 0x0D       | START_B          | RW, pending  | 0            | The same for vector b.                                   |
 +------------+------------------+--------------+--------------+----------------------------------------------------------+
-| 0x10       | WINDOW_ADDR      | RW           | 0            | [7:0] window memory word address, incremented after each |
-|            |                  |              |              | WINDOW_DATA_HI write.                                    |
+| 0x10       | WINDOW_ADDR      | RW           | 0            | [7:0] window memory word address, incremented when the   |
+|            |                  |              |              | memory write of a WINDOW_DATA_HI write is done.          |
 +------------+------------------+--------------+--------------+----------------------------------------------------------+
 | 0x11       | WINDOW_DATA_LO   | RW           | 0            | Coefficients 0 ([15:0]) and 1 ([31:16]) of the word.     |
 +------------+------------------+--------------+--------------+----------------------------------------------------------+
@@ -245,7 +255,7 @@ the frame's row 0 starts into the FFT and uses it for all its rows, its fit and 
 memory is not reset and cannot be read back. Coefficients are unsigned Q1.15, and values above 0x8000 act as 0x8000.
 To load the quadrant, write ``WINDOW_ADDR`` once and then ``WINDOW_DATA_LO`` and ``WINDOW_DATA_HI`` for each of the
 256 words. Word 8 qy + (qx >> 2) holds coefficient qx & 3 of quadrant row qy, where qx = x - 32 for x >= 32 and 31 - x
-otherwise, and qy alike from the pixel row. ``WINDOW_ADDR`` wraps from 255 to 0.
+otherwise, and qy alike from the pixel row. ``WINDOW_ADDR`` wraps from 0xFF to 0.
 
 
 Where requests meet
@@ -280,12 +290,13 @@ old set. To give a change a defined first frame, commit while the frame source i
 SCAN_START
 ----------
 
-``SCAN_START`` sets the scan-start flag, and reset sets it as well. The next frame whose row 0 starts takes the flag
-and clears it. That frame has no previous line, gets its windows from the start vectors of its configuration, and its
-record has ``scan_start`` and ``line_start`` set. If the write and a row 0 start fall in the same ``clk`` cycle, the
-starting frame takes the old value and the flag stays set, so the write always reaches a frame that starts after it. A
-single ``CONTROL`` write of 0x3 commits and sets the flag at once, and the frame that takes the flag also takes the
-committed set. To start a scan with new start vectors, write ``START_A`` and ``START_B`` and then ``CONTROL`` = 0x3.
+``SCAN_START`` sets the scan-start flag, and reset sets it as well. The next frame whose row 0 starts takes the flag and
+clears it. That frame has no previous line, gets its windows from the start vectors of its configuration, and its record
+has ``scan_start`` and ``line_start`` set. The flag is cleared one ``clk`` cycle after a row 0 start, and only if it was
+set at that start. If the flag is clear and a write lands in the cycle of the start, the starting frame does not take it
+and the flag stays set for the next frame. A write in the cycle of the clear wins over the clear. A single ``CONTROL``
+write of 0x3 commits and sets the flag at once, and the frame that takes the flag also takes the committed set. To start
+a scan with new start vectors, write ``START_A`` and ``START_B`` and then ``CONTROL`` = 0x3.
 
 Register transfers
 ------------------
@@ -299,8 +310,8 @@ Resets
 
 Each reset pin must stay low for at least 40 ns. Either may be asserted alone, at any time and in any cycle of a
 transfer. A reset pin is sampled by flops, so the ports respond at clock edges. ``frame_ready``, ``result_valid`` and
-``reg_ack`` are low from the fourth edge of their own clock after the pin falls at the latest, one cycle before the
-logic behind them is cleared.
+``reg_ack`` are low from the third edge of their own clock after the pin falls, one cycle before the logic behind
+them is cleared.
 
 ``rst_n`` alone:
 
@@ -319,9 +330,11 @@ logic behind them is cleared.
 ``reg_rst_n`` alone:
 
 * The transfer in flight is abandoned and ``reg_ack`` falls. A write may or may not have taken effect, and a read
-  returns nothing.
-* If ``reg_req`` is still high after the release, the block takes it as a new transfer. A write that had taken effect
-  is then done twice, and for ``WINDOW_DATA_HI`` the word is stored at two consecutive addresses.
+  returns nothing. A window memory write that is already pending is still carried out, and ``WINDOW_ADDR`` still
+  increments.
+* If ``reg_req`` is still high when ``reg_rst_n`` is released, the block takes it as a new transfer. A write that had
+  taken effect is then done twice, and for ``WINDOW_DATA_HI`` the word is stored at two consecutive addresses. The
+  master is expected to be reset with ``reg_rst_n``, so that ``reg_req`` is low at the release.
 * Registers, the engine, both streams and the pass-through are not affected.
 
 Both resets together act on each domain as the reset of that domain would. The transfer in flight is abandoned, and a
@@ -333,11 +346,11 @@ request raised in the first ``reg_clk`` cycle are handled normally.
 Framing errors
 --------------
 
-The block counts beats from reset and never resynchronizes on ``frame_sof``. A frame whose beat 0 has ``frame_sof``
-low, or that has ``frame_sof`` high on any other beat, gets the ``framing_error`` flag in its record and sets
-``STATUS[17]``. Its record is still computed from the beats as counted. If a source drops one beat, for example, every
-later frame has ``frame_sof`` on its last beat and none on its first, so every later record is flagged until
-``rst_n``.
+The block counts beats from reset and never resynchronizes on ``frame_sof``. A frame whose beat 0 has ``frame_sof`` low,
+or that has ``frame_sof`` high on any other beat, gets the ``framing_error`` flag in its record and sets ``STATUS[17]``.
+``STATUS[17]`` is set as soon as a wrong beat is accepted, and the record's flag is fixed when the frame's last beat is
+accepted. The record is still computed from the beats as counted. If a source drops one beat, for example, every later
+frame has ``frame_sof`` on its last beat and none on its first, so every later record is flagged until ``rst_n``.
 
 Long lines
 ----------

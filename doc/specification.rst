@@ -3,11 +3,10 @@ Karlskrona-CSM specification
 ============================
 
 Karlskrona-CSM is one of the four cepstral strain mapping engines of the 4D-STEM diffraction processor. It takes the
-64x64 binned diffraction frames of every fourth scan line and returns one 128-bit record per probe position. The
-record holds two refined lattice vectors and the deformation of the local lattice against a reference. The block is
-flat, on ASAP7, with the core clock at 1.125 GHz, about 50,000 cells (an estimate from the Karlskrona-CSM
-architecture) and ten SRAM macros. It also carries the chip's raw-frame bus from its west edge to its east edge
-through two flop stages.
+64x64 binned diffraction frames of every fourth scan line and returns one 128-bit record per probe position. The record
+holds two refined lattice vectors and the deformation of the local lattice against a reference. The block is flat, on
+ASAP7, with the core clock at 1.125 GHz, about 55,000 cells and ten SRAM macros. It also carries the chip's raw-frame
+bus from its west edge to its east edge through two flop stages.
 
 What is seen at the ports and registers is specified in the Karlskrona-CSM interface document. This document explains
 how the block works inside, how its numbers are formed and how it is laid out.
@@ -19,12 +18,16 @@ Data flow
 A frame arrives as 2,048 beats of two 16-bit counts, row by row. The beats go into a row buffer of 32 beats at the
 west pins. Once a row is complete, it is read out to the front end, which clamps each count to the dose floor, takes a
 fixed-point base-2 log and multiplies it by a 2D window coefficient. The products are the real input of a 64-point FFT
-that takes ``FFT_LANES`` samples per cycle (planned 2, accepted 1 or 2 after trial synthesis).
+that takes ``FFT_LANES`` samples per cycle.
+
+The block is built with one lane. Trial synthesis gave 54,894 cells at one lane and 71,489 at two, against about
+50,000 in the plan, so one lane was chosen. The RTL still builds at two lanes, and the register ``CAPABILITY`` tells
+software which build it runs on. Figures that depend on the lane count are given for both builds below.
 
 The FFT first runs the frame's row pass and writes its complex outputs into one half of the transpose buffer. It then
 runs the column pass, reading that half column by column. The column outputs are not stored. The peak unit keeps the
-power of the samples that fall in two 7x7 windows, one around each tracked lattice vector, finds the maximum of each
-window and fits a parabola to the log of the power on each axis. The tracker turns the two refined vectors into a
+samples that fall in two 7x7 windows, one around each tracked lattice vector, finds the maximum power of each window
+and fits a parabola to the log of the power on each axis. The tracker turns the two refined vectors into a
 deformation and a record, stores them in the previous-line memory and predicts the windows of the next position.
 
 ::
@@ -79,7 +82,7 @@ Modules
 |                        | csm_reset_synchronizer         |                                                          |
 +------------------------+--------------------------------+----------------------------------------------------------+
 
-The top is ``csm``. Its one parameter, ``FFT_LANES`` (1 or 2, default 2), is passed to every unit that depends on it.
+The top is ``csm``. Its one parameter, ``FFT_LANES`` (1 or 2, default 1), is passed to every unit that depends on it.
 
 
 Frame schedule
@@ -92,7 +95,8 @@ The FFT input is a stream of slots of S = 64 / FFT_LANES cycles (32 cycles at tw
 one row of a frame in its row pass, one column of a frame in its column pass, or nothing. The FFT input changes its
 source only at a slot boundary, and an assertion in the sequencer checks this. A row is started only when all 32 of
 its beats are in the row buffer, otherwise its slot stays idle. The FFT never stalls, so a transform always runs to
-its end once its first sample is in.
+its end once its first sample is in. The sequencer fixes the content of each slot three cycles before the slot starts,
+so that the frame input can count a planned row's first read when it sets ``frame_ready``.
 
 At two lanes, cycle m of a slot carries samples 2m and 2m+1 on lanes 0 and 1, which is the order in which the stream
 delivers the pixels. The row buffer reads one beat per cycle at two lanes and one beat every second cycle at one lane.
@@ -102,19 +106,17 @@ The gap
 
 A frame's column pass can only start once the last row's outputs are in the transpose buffer. Counted from the first
 input cycle of the last row, its outputs end L_FFT + S - 1 cycles later, where L_FFT is the FFT latency from
-``in_first`` to ``out_first``. The last word then passes the write assembly register and is written into the macro,
-and the column read needs three stages before its first sample reaches the FFT input. We allow 8 cycles for the write
-and the read together, which leaves a few cycles to spare. The gap G is the smallest number of whole slots with
+``in_first`` to ``out_first``. The last word is written into the macro one cycle after its last sample, and the column
+read reaches the macro three cycles before its sample reaches the FFT input, so the write and the read need 4 cycles
+together. The gap G is the smallest number of whole slots with
 
 ::
 
-    G * S >= L_FFT + S + 8,     that is     G = ceil((L_FFT + 8) / S) + 1
+    G * S >= L_FFT + S + 4,     that is     G = ceil((L_FFT + 4) / S) + 1
 
-``csm_pkg`` computes G as ``gap_slots(FFT_LANES)`` from ``fft_latency(FFT_LANES)``. L_FFT is set by the FFT's
-pipeline, and its value as measured on the RTL goes into this document once the FFT's unit bench has measured it.
-Until then we keep it as a symbol. G is 3 for any L_FFT from 25 to 56 cycles at two lanes and from 57 to 120 cycles at
-one lane. G = 3 is expected at both lane counts (an estimate from the Karlskrona-CSM architecture, section Data flow
-and schedule).
+``csm_pkg`` computes G as ``gap_slots(FFT_LANES)`` from ``fft_latency(FFT_LANES)``. The RTL gives L_FFT = 76 cycles
+at one lane and 44 at two, so G = 3 in both builds. G stays 3 for any L_FFT from 61 to 124 cycles at one lane and from
+29 to 60 at two, so a change of a few stages in the FFT pipeline leaves the schedule as it is.
 
 Gap fill
 --------
@@ -140,11 +142,12 @@ input looks like this (frame N in half A, slots counted from frame N's row 0).
 | 192+G to 255+G         | columns 0 to 63 of frame N+1       | reads half B           |
 +------------------------+------------------------------------+------------------------+
 
-Every frame therefore takes 128 slots. That is 4,096 cycles at two lanes (274,658 frames per second at 1.125 GHz) and
-8,192 cycles at one lane. With G = 3 at two lanes, frame N's column pass runs from cycle 2,144 to cycle 4,191 after
-its row 0 started. The input needs 2,048 beats per frame, so the stream is accepted at one beat per cycle during the
-row pass at two lanes and is held by ``frame_ready`` for most of the column pass. The workload run measures the period
-(``FIGURE frame_cycles``).
+Every frame therefore takes 128 slots. In the built block that is 8,192 cycles, about 137,000 frames per second at
+1.125 GHz. At two lanes it would be 4,096 cycles (274,658 frames per second). With G = 3, frame N's column pass runs
+from cycle 4,288 to cycle 8,383 after its row 0 started (2,144 to 4,191 at two lanes). The input needs 2,048 beats per
+frame, so during the row pass the stream is accepted at one beat every second cycle on average (one beat per cycle at
+two lanes), and ``frame_ready`` holds it for most of the column pass. The bench prints the period as ``FIGURE
+frame_cycles``, and the bench workload run gives 8,192.
 
 Frame N's column pass starts in a slot only when three conditions hold. Its last row started at least G slots earlier,
 the tracker has prepared frame N's windows, and the result path has a free credit (see Result output). If any of them
@@ -155,38 +158,40 @@ Tracking latency
 ----------------
 
 The tracking latency runs from the acceptance of a frame's last beat to its record's ``result_valid``, with
-``result_ready`` high. It adds up as follows, where D_in is the input path (port register, row buffer and front end
-pipeline, a few cycles), T_peak the peak unit's search, divides and vector assembly, and T_tracker the tracker's
-finishing work and the result register.
+``result_ready`` high. It adds up as follows, where D_in is the input path from the last beat to the FFT input (port
+register, row buffer, issue register and the four front-end stages), a few cycles. The peak unit's share is its
+longest case, radius 2 with all four axes valid (see Peak unit).
 
 +------------------------------------------------+----------------+----------------+
-| Term                                           | Two lanes      | One lane       |
+| Term                                           | One lane       | Two lanes      |
+|                                                | (built)        |                |
 +================================================+================+================+
-| Wait for the last row to complete and start    | 32             | 64             |
+| Wait for the last row to complete and start    | 64             | 32             |
 | (at most one slot)                             |                |                |
 +------------------------------------------------+----------------+----------------+
 | Input path to the FFT                          | D_in           | D_in           |
 +------------------------------------------------+----------------+----------------+
-| Gap of G = 3 slots                             | 96             | 192            |
+| Gap of G = 3 slots                             | 192            | 96             |
 +------------------------------------------------+----------------+----------------+
-| Column pass, 64 slots                          | 2,048          | 4,096          |
+| Column pass, 64 slots                          | 4,096          | 2,048          |
 +------------------------------------------------+----------------+----------------+
-| FFT latency of the last column                 | L_FFT          | L_FFT          |
+| FFT latency of the last column, from the RTL   | 76             | 44             |
 +------------------------------------------------+----------------+----------------+
-| Peak search, fit and four divides              | T_peak         | T_peak         |
+| Last column output to ``peak_done``, at most   | 182            | 182            |
 +------------------------------------------------+----------------+----------------+
-| Tracker and result register                    | T_tracker      | T_tracker      |
+| ``peak_done`` to the record, and the result    | 15             | 15             |
+| register                                       |                |                |
 +------------------------------------------------+----------------+----------------+
-| Sum of the fixed terms                         | 2,176          | 4,352          |
+| Sum without D_in                               | 4,625          | 2,417          |
 +------------------------------------------------+----------------+----------------+
-| Bound from the requirements                    | 2,600          | 4,700          |
+| Bound from the requirements                    | 4,700          | 2,600          |
 +------------------------------------------------+----------------+----------------+
-| Left for D_in + L_FFT + T_peak + T_tracker     | 424            | 348            |
+| Left for D_in                                  | 75             | 183            |
 +------------------------------------------------+----------------+----------------+
 
-The four divides take 4 x 27 = 108 cycles of T_peak. The bench prints the longest measured latency as ``FIGURE
-track_cycles`` and checks it against the bound. The record of frame N-1 is out well over 1,000 cycles before frame N's
-column pass needs its windows (an estimate at both lane counts), so the prediction is never late.
+The bench prints the longest measured latency as ``FIGURE track_cycles`` and checks it against the bound. The bench
+workload run gives about 4,566 cycles. With ``result_ready`` high, frame N's windows are prepared a few cycles after its
+last row has started, because frame N-1 has finished long before, so the prediction never holds up a column pass.
 
 
 Units
@@ -198,11 +203,14 @@ Frame input
 Every frame input goes straight into a port register. A beat is accepted when ``frame_valid`` and ``frame_ready`` are
 both 1 at a clock edge. An 11-bit beat counter defines the frame, and beat b carries row b / 32 and pixels 2 (b mod
 32) and 2 (b mod 32) + 1. The counter is never resynchronized by ``frame_sof``, which is only checked (see the
-interface document, section Framing errors).
+interface document, section Framing errors). Every beat that breaks the rule sends one ``framing_error_event`` pulse to
+the register bank for ``STATUS[17]``. The record's flag is taken when the frame's last beat is accepted and covers all
+its beats.
 
 The row buffer is a circular buffer of 32 beats. Entries are freed as the row is read out, so the next row can enter
-behind the one being read. ``frame_ready`` is 1 while the buffer has a free entry. It is computed a cycle ahead, so
-that it comes from a flop.
+behind the one being read. ``frame_ready`` comes from a flop and looks two cycles ahead. It is 1 when the buffer will
+have a free entry, counting the reads due in the next two cycles, among them the first read of a row that the
+sequencer has planned. A stream offered at full rate therefore keeps the buffer in step with the slots.
 
 Front end
 ---------
@@ -287,7 +295,8 @@ input modulus is at most 16,380 and no stage can increase the largest modulus by
 components never overflow. Against a floating-point DFT the largest error per component is about 2.5 LSB (300 random
 transforms).
 
-A transform leaves the FFT L_FFT cycles after it entered, as S consecutive cycles in bit-reversed order. At two lanes
+A transform leaves the FFT L_FFT cycles after it entered, as S consecutive cycles in bit-reversed order. L_FFT is
+``fft_latency(FFT_LANES)`` in ``csm_pkg``, which the RTL sets to 76 cycles at one lane and 44 at two. At two lanes
 output cycle m gives X[bitrev5(m)] on lane 0 and X[bitrev5(m) + 32] on lane 1. At one lane cycle n gives
 X[bitrev6(n)]. A tag (``fft_tag_t``: pass, half, row or column number, last) travels with each transform.
 
@@ -308,9 +317,10 @@ into a channel register beside the macro pair, and the bank select into the FFT 
 bank b of half B share one channel.
 
 For example, sample (row 13, column 37) of a frame in half A is in bank 1 (13 mod 4), word 53 ({0011, 0101}), sample
-slot 2 (bits [95:64]). At two lanes it leaves the FFT on lane 1 in output cycle 20 of row 13, together with column 5
-on lane 0, and cycle 21 completes the word with columns 21 and 53. In the column pass it is read in cycle 6 of column
-37's slot, together with row 12 from bank 0.
+slot 2 (bits [95:64]). At one lane it leaves the FFT in output cycle 41 of row 13, between columns 5 and 21, and
+cycle 43 completes the word with column 53. In the column pass it is read in cycle 13 of column 37's slot. At two lanes
+it leaves on lane 1 in output cycle 20, together with column 5 on lane 0, and cycle 21 completes the word with columns
+21 and 53. In the column pass it is then read in cycle 6 of the slot, together with row 12 from bank 0.
 
 Sequencer
 ---------
@@ -334,14 +344,15 @@ Peak unit
 
 The column index u (0 to 63) is the x axis and the column-pass output index v is the y axis. A signed 6-bit coordinate
 c stands for c mod 64. The tracker gives each vector (a and b) a window center (cu, cv). While the column pass runs,
-the peak unit keeps the power P = re^2 + im^2 of the 7x7 samples at (cu + du, cv + dv) mod 64 for du, dv from -3 to 3.
-P is unsigned and kept in 30 bits, since the modulus of a sample stays within about 16,384. Row pass outputs are
-ignored. After the column pass, each window goes through three steps.
+the peak unit stores \|re\| and \|im\| (16 bits unsigned each) of the 7x7 samples at (cu + du, cv + dv) mod 64 for du,
+dv from -3 to 3. Row pass outputs are ignored. The power P = re^2 + im^2 is formed after storage, by one squarer that
+serves both windows in turn, and kept in 32 bits. It is exact for every 16-bit component, up to 2^31. The four corners
+of a window are never read and have no storage. After the column pass, each window goes through three steps.
 
 1. Search. The search radius R is 2 or 1 (``PEAK_CONTROL``). The maximum p0 at (mu, mv) is searched over
    \|du\| <= R and \|dv\| <= R, in the order dv = -R to R (outer) and du = -R to R (inner). Only a strictly greater
-   power replaces the candidate, so the first maximum wins. With R = 2 both neighbours of the maximum always lie in
-   the 7x7 capture.
+   power replaces the candidate, so the first maximum wins, and when all powers are equal the first candidate
+   (-R, -R) wins. With R = 2 both neighbours of the maximum always lie in the 7x7 capture.
 2. Fit, per axis (u first, then v). pm and pp are the powers at -1 and +1 from the maximum along the axis, and lm,
    l0 and lp are the logs of pm, p0 and pp (see below). The axis is valid only if pm <= p0 and pp <= p0, compared as
    powers, and lm - 2 l0 + lp < 0. For a valid axis, num = lp - lm, den = 2 (2 l0 - lm - lp),
@@ -351,21 +362,26 @@ ignored. After the column pass, each window goes through three steps.
    vector's invalid flag is set when either axis is invalid.
 
 The log is the front end's, widened to the power. With P' = max(P, 1), e = bitlength(P') - 1 and f8 the 8 bits just
-below the highest set bit of P' (zero-filled when e < 8), LOG(P) = 256 e + LOG_TABLE[f8], 14 bits unsigned with 8
-fraction bits and the same LOG_TABLE as the front end. A 30-bit power gives at most 7,679. So the fit is a parabola
+below the highest set bit of P' (zero-filled when e < 8), LOG(P) = 256 e + LOG_TABLE[f8], with 8 fraction bits and the
+same LOG_TABLE as the front end. It is at most 7,936 (at P = 2^31) and kept in 13 bits. So the fit is a parabola
 through log2 P, which is a three-point Gaussian fit to the powers.
 
 The neighbour test stays on the powers because LOG keeps only 8 bits below the leading one. A neighbour just above the
 maximum (P = 2^20 + 1 against 2^20, for example) has the same LOG and would pass a test on the logs. Three equal logs,
-as in a window of zero power, fail the curvature test. LOG never decreases with P, so lm and lp are at most l0 and
-\|num\| <= den / 2. For a 30-bit power den is at most 4 x 7,679 = 30,716, so s is 0 and \|256 num_s\| stays below
-2^21. The 24-bit signed divide has room to spare.
+as in a window of zero power, fail the curvature test.
+
+The scaling shift and the clamp never act, and the RTL leaves both out. den is at most 4 x 7,936 = 31,744 < 2^15, so
+s is always 0 and num_s = num, den_s = den. LOG never decreases with P, so for a valid axis lm and lp are at most l0,
+\|num\| <= den / 2 and \|q\| <= 128, which the clamp leaves as it is. The RTL therefore divides 256 num by den
+directly and gets the same delta. \|256 num\| stays below 2^22, well within the 24-bit signed divide.
 
 For example, p0 = 1000, pm = 600 and pp = 800 give l0 = 2,551, lm = 2,363 and lp = 2,469, so num = 106, den = 540 and
 q = 50, an offset of 0.195 pixel. The vertex of the exact Gaussian through the three powers is at 0.196, while a
 parabola through the powers themselves would put it at 0.167.
 
-The divides run in the order a.u, a.v, b.u, b.v, and an invalid axis takes no time.
+The divides run in the order a.u, a.v, b.u, b.v, and an invalid axis takes no time. With N search reads per window
+(9 at R = 1, 25 at R = 2), ``peak_done`` follows the last column output by 2N + 60 cycles when no axis is valid and by
+2N + 132 when all four are, so 78 to 182 cycles.
 
 Fit accuracy
 ~~~~~~~~~~~~
@@ -430,7 +446,10 @@ Both vectors and both components are handled alike. In words, the window follows
 that the previous line made between the same two positions.
 
 Finish, for frame N, after the peak unit's result: the tracker forms T for each vector, the deformation and the
-record. If index < 256 it writes T to entry index and sets cur_len = index + 1. Then T_last = T.
+record. If index < 256 it writes T to entry index and sets cur_len = index + 1. Then T_last = T. The record holds the
+peak unit's measured vectors even when a flag is set, because the fallback center x 256 serves only the tracking and
+the previous-line memory. ``record_valid`` rises 14 cycles after ``peak_done``. A frame counts as finished when its
+record enters the result output, and only then is the next frame prepared, so one descriptor copy is enough.
 
 The deformation is E = M Rinv - I, with M = [[a_x, b_x], [a_y, b_y]] in Q6.8 and Rinv the inverse reference matrix
 (``rinv_xx`` to ``rinv_yy``, signed with 16 fraction bits). In Q.24::
@@ -444,10 +463,16 @@ the record's ``deformation_saturated`` flag. One multiplier, used eight times in
 Result output
 -------------
 
-The record goes into an output register with one skid entry behind it, so two records can wait. ``result_ready``
-enters a port register like every input, so the block learns one cycle late whether an offered record was taken. The
-output therefore offers a record for one cycle and checks the registered ready before offering again, which is why
-``result_valid`` is high at most every second cycle.
+The result port is a standard valid/ready stream with an output register and one skid entry, so two records can
+wait. Once ``result_valid`` is high, it stays high with ``result_data`` unchanged until a transfer, and records can
+leave back to back. The output register loads when it is empty or its record is taken, from the skid entry when that
+holds a record and from the tracker otherwise. The tracker sees a registered ready (``record_ready``), and a record
+that arrives while the port stalls waits in the skid entry.
+
+``result_ready`` is the one input port that is not registered first. It drives the output register's load enable
+through one gate. With a registered ready the block would learn a cycle late that a record was taken, and the stream
+could then either hold ``result_valid`` or send back to back, but not both. ``record_sent`` pulses one cycle after each
+transfer, for ``STATUS`` and the result credits.
 
 Register port
 -------------
@@ -456,15 +481,24 @@ Register port
 by two flops, the clk side performs the access and raises its acknowledge, and the acknowledge is synchronized back by
 two flops. Address, direction and data are held stable while the synchronized request is high, so they cross as
 qualified signals. The read data is captured on the reg_clk side from the clk side's held value, qualified by the
-synchronized acknowledge. The configuration registers have a pending set that the port writes and an active set that
-``COMMIT`` loads.
+synchronized acknowledge. The held value is 0 for a write. The configuration registers have a pending set that the
+port writes and an active set that ``COMMIT`` loads.
+
+The clk side serves a request only after it has seen the request low since its last reset, so a request left high by a
+transfer that the other side has already dropped is never carried out. On the reg_clk side, ``reg_ack`` rises two
+reg_clk cycles after the read data is captured, and it does not rise at all if either reset appears in these two cycles.
+This is needed because ``rst_n`` clears the clk side's read data while the synchronized acknowledge can still look high
+for two cycles. A flop (``finished``) marks a transfer whose ``reg_ack`` has risen until ``reg_req`` falls. Of the two
+resets only ``reg_rst_n`` clears it, so a transfer that ``rst_n`` cuts short after its acknowledge is not carried out
+again.
 
 Pass-through
 ------------
 
-``csm_pass_through`` has two flop stages with no reset, no enable and no clock gate, so in normal operation
-``pt_out_*`` equals ``pt_in_*`` exactly two cycles later, whatever the state of either reset. The downstream taps
-count cycles, which is why nothing may ever hold or clear these stages.
+``csm_pass_through`` has two flop stages with no reset, no enable and no clock gate, so in func mode ``pt_out_*``
+always equals ``pt_in_*`` exactly two cycles later, whatever the state of either reset. The downstream taps count
+cycles, which is why nothing may ever hold or clear these stages. The stages are on the scan chains like the other
+flops, so in shift mode ``pt_out_*`` carries scan data.
 
 
 Memories
@@ -509,8 +543,9 @@ Each reset pin goes to a ``csm_reset_synchronizer`` in its own domain, which syn
 Two flops sample the pin. ``warning`` is taken after the second flop and ``reset`` after a third, one cycle later.
 Every flop uses the synchronous, active-high ``reset`` or no reset at all, since the kit's scan flops have no
 asynchronous reset. The port handshake outputs (``frame_ready``, ``result_valid`` and ``reg_ack``) are forced low by
-``warning``. They therefore fall at a clock edge, one cycle before the logic behind them is cleared, and no port
-accepts a transfer while that logic is in reset. In test mode both outputs follow the pin directly.
+``warning``. They therefore fall at a clock edge, the third edge of their clock after the pin falls, one cycle before
+the logic behind them is cleared, and no port accepts a transfer while that logic is in reset. In test mode both
+outputs follow the pin directly.
 
 Each domain also synchronizes the other domain's reset. That copy resets only the handshake flops, so each handshake
 flop is cleared by its own domain's reset or by the other one.
@@ -524,13 +559,14 @@ flop is cleared by its own domain's reset or by the other one.
 |                      | their reset values and the scan-start flag |                                            |
 |                      | is set.                                    |                                            |
 +----------------------+--------------------------------------------+--------------------------------------------+
-| reg_clk domain       | Handshake flops are cleared through the    | Everything is cleared.                     |
-|                      | synchronized copy, and reg_ack is forced   |                                            |
-|                      | low.                                       |                                            |
+| reg_clk domain       | Handshake flops except ``finished`` are    | Everything is cleared.                     |
+|                      | cleared through the synchronized copy, and |                                            |
+|                      | reg_ack is forced low.                     |                                            |
 +----------------------+--------------------------------------------+--------------------------------------------+
 | Register transfer in | Carried out in full after both sides are   | Abandoned. A write may or may not have     |
-| flight               | out of reset, unless it was already        | landed, and a read returns nothing.        |
-|                      | acknowledged.                              |                                            |
+| flight               | out of reset, unless it was already        | landed, and a read returns nothing. A      |
+|                      | acknowledged.                              | pending window memory write is still       |
+|                      |                                            | carried out.                               |
 +----------------------+--------------------------------------------+--------------------------------------------+
 | Streams and          | frame_ready and result_valid are forced    | Not affected.                              |
 | pass-through         | low. The pass-through runs on.             |                                            |
@@ -567,11 +603,11 @@ Modes, scan and clock gating
 +------------+--------------+--------------+--------------------------------------------------------------------+
 
 The flow replaces every flop except the synchronizer stages by a scan flop and stitches 16 chains. Chains 0 to 14 hold
-clk flops and chain 15 the reg_clk flops. The RTL only carries ``scan_in`` and ``scan_out`` (tied low), and the flow
-connects them.
+clk flops, the pass-through stages included, and chain 15 the reg_clk flops. The RTL only carries ``scan_in`` and
+``scan_out`` (tied low), and the flow connects them.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``csm_clock_gate``, used where a wide register group loads rarely
-(the peak unit's captured powers, for example). The gate's test enable is ``scan_en``, so every gated register shifts
+(the peak unit's window store, for example). The gate's test enable is ``scan_en``, so every gated register shifts
 in shift mode. The pass-through and the synchronizers are never gated.
 
 
@@ -694,8 +730,9 @@ Synthesis starts from LVT cells and uses SLVT only on critical paths, within the
 Port budgets
 ------------
 
-Every data port goes straight to or comes straight from a flop. The inside share is the period less the budget and the
-setup uncertainty.
+Every data port goes straight to or comes straight from a flop, except ``result_ready``, which drives the result
+output register's load enable through one gate. The inside share is the period less the budget and the setup
+uncertainty.
 
 +------------------------------------+----------------------+----------------------+------------------------+
 | Ports                              | Outside budget       | Inside share         | Mode                   |
@@ -726,12 +763,14 @@ Sizes and margins
 +------------------------------------------+------------------------------------------------------------------+
 | Item                                     | Derivation                                                       |
 +==========================================+==================================================================+
-| Frame period                             | 128 slots of S cycles, 4,096 cycles at two lanes, 8,192 at one.  |
+| Frame period                             | 128 slots of S cycles, 8,192 cycles at one lane (built), 4,096   |
+|                                          | at two.                                                          |
 +------------------------------------------+------------------------------------------------------------------+
-| Tracking budget                          | 424 cycles at two lanes and 348 at one for the sum of D_in,      |
-|                                          | L_FFT, T_peak and T_tracker.                                     |
+| Tracking budget                          | 4,625 + D_in against 4,700 cycles at one lane (built), 2,417 +   |
+|                                          | D_in against 2,600 at two.                                       |
 +------------------------------------------+------------------------------------------------------------------+
-| Gap                                      | G = ceil((L_FFT + 8) / S) + 1, 3 for the expected latencies.     |
+| Gap                                      | G = ceil((L_FFT + 4) / S) + 1, 3 at L_FFT = 76 (one lane) and 44 |
+|                                          | (two lanes).                                                     |
 +------------------------------------------+------------------------------------------------------------------+
 | Transpose buffer                         | 8 banks x 256 words x 4 samples = 8,192 samples, two frames      |
 |                                          | exactly.                                                         |
@@ -744,12 +783,12 @@ Sizes and margins
 +------------------------------------------+------------------------------------------------------------------+
 | FFT components                           | 16 bits signed, input modulus at most 16,380.                    |
 +------------------------------------------+------------------------------------------------------------------+
-| Power                                    | Modulus below about 16,384, so P < 2^29, kept in 30 bits.        |
+| Power                                    | Two 16-bit magnitudes stored, P <= 2^31 exact in 32 bits.        |
 +------------------------------------------+------------------------------------------------------------------+
-| Log power                                | 256 x 29 + 255 = 7,679 at most for 30 bits, kept in 14 bits.     |
+| Log power                                | 256 x 31 = 7,936 at most, kept in 13 bits.                       |
 +------------------------------------------+------------------------------------------------------------------+
-| Divider                                  | den <= 30,716 < 2^15, so s = 0, and \|256 num_s\| < 2^21 within  |
-|                                          | WIDTH = 24, 4 x 27 = 108 cycles per frame.                       |
+| Divider                                  | den <= 31,744 < 2^15, so s = 0, and \|256 num\| < 2^22 within    |
+|                                          | WIDTH = 24, 4 x 27 = 108 cycles of divides per frame.            |
 +------------------------------------------+------------------------------------------------------------------+
 | Record                                   | 8 + 8 + 4 x 14 + 4 x 14 = 128 bits.                              |
 +------------------------------------------+------------------------------------------------------------------+

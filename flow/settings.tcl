@@ -35,7 +35,7 @@ set core_utilization 0.52
 set core_aspect_ratio 2.1
 set core_margin 1.62
 set lane_height 16.0
-set lane_end_density 0.55
+set lane_end_density 0.45
 set channel_width 14.0
 set macro_halo 1.08
 set horizontal_pin_layers {M4 M6}
@@ -59,6 +59,9 @@ set repair_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R
 }
 set place_density 0.62
+# Setup repair keeps 25 ps in hand for the clock tree and routing
+set setup_margin 25
+set repair_passes 200
 
 # Routing
 set signal_layers {M2 M7}

@@ -58,11 +58,15 @@ module csm_fft_feedback_stage #(
     logic [31:0]        feedback;
 
     // Rotation of the last quarter
+    // We count the position on from the registered index rather than take next_index, to keep the
+    // counter's start logic off the output select. A block's first position (0 or 1) never rotates.
     if (ROTATE) begin : g_rotate
-      logic [5:0] position;
+      logic [WIDTH-1:0] following;
+      logic [5:0]       position;
 
-      assign position = 6'(next_index * LANES + lane);
-      assign rotate = position[QUARTER_BIT+1] && position[QUARTER_BIT];
+      assign following = out_index + 1'b1;
+      assign position = 6'(following * LANES + lane);
+      assign rotate = !next_first && position[QUARTER_BIT+1] && position[QUARTER_BIT];
     end else begin : g_straight
       assign rotate = 1'b0;
     end

@@ -135,10 +135,10 @@ module csm_peak
 
   // Capture register
 
-  logic            capture_end;
-  logic [1:0]      write_enable;
-  logic [1:0][2:0] write_row;
-  logic [1:0][2:0] write_column;
+  logic             capture_end;
+  logic [1:0]       write_enable;
+  logic [1:0][2:0]  write_row;
+  logic [1:0][2:0]  write_column;
   logic [1:0][31:0] write_value;
 
   always_ff @(posedge clk) begin
@@ -250,6 +250,20 @@ module csm_peak
   logic [1:0][31:0]       square;
   logic [POWER_WIDTH-1:0] power;
 
+  // The power is added as two 16-bit halves with the upper half formed for both carries, which keeps
+  // this stage short however synthesis lays out the carry chains.
+  logic [16:0]            power_low;
+  logic [15:0]            power_high;
+  logic [15:0]            power_high_carry;
+  logic [POWER_WIDTH-1:0] power_sum;
+
+  always_comb begin
+    power_low        = 17'(square[0][15:0]) + 17'(square[1][15:0]);
+    power_high       = square[0][31:16] + square[1][31:16];
+    power_high_carry = square[0][31:16] + square[1][31:16] + 16'd1;
+    power_sum        = {power_low[16] ? power_high_carry : power_high, power_low[15:0]};
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       value_valid   <= 1'b0;
@@ -308,12 +322,15 @@ module csm_peak
     end
 
     if (square_valid) begin
-      power     <= square[0] + square[1];
+      power     <= power_sum;
       power_tag <= square_tag;
     end
   end
 
   // Control
+  //
+  // peak_done follows the last column output by 2 N + 60 cycles when no axis is valid and by 2 N + 132
+  // when all four are, with N = 9 (radius 1) or 25 (radius 2) search reads per window, so 78 to 182.
 
   typedef enum logic [2:0] {
     IDLE,
@@ -348,9 +365,11 @@ module csm_peak
   // arrive in steps 6 and 7. The center, minus and plus powers enter the log unit in steps 5 to 7 and
   // their logs arrive in steps 8 to 10. The fit is registered in step 10 and handed to the divider in
   // step 11.
+  localparam logic [3:0] STEP_MINUS_READ  = 4'd0;
+  localparam logic [3:0] STEP_PLUS_READ   = 4'd1;
+  localparam logic [3:0] STEP_LOG_CENTER  = 4'd5;
   localparam logic [3:0] STEP_MINUS_POWER = 4'd6;
   localparam logic [3:0] STEP_PLUS_POWER  = 4'd7;
-  localparam logic [3:0] STEP_LOG_CENTER  = 4'd5;
   localparam logic [3:0] STEP_CENTER_LOG  = 4'd8;
   localparam logic [3:0] STEP_MINUS_LOG   = 4'd9;
   localparam logic [3:0] STEP_FIT         = 4'd10;
@@ -447,7 +466,7 @@ module csm_peak
       peak_done     <= 1'b0;
     end else begin
       peak_done     <= 1'b0;
-      address_valid <= state == SEARCH || (state == FIT && step < 4'd2);
+      address_valid <= state == SEARCH || (state == FIT && step <= STEP_PLUS_READ);
 
       if (divide_start) begin
         divide_busy <= 1'b1;
@@ -540,12 +559,12 @@ module csm_peak
       end
 
       case (step)
-        4'd0: begin
+        STEP_MINUS_READ: begin
           address_tag <= '{search: 1'b0, window: job_window,
                            row: maximum_row[job_window] - {2'd0, job_axis},
                            column: maximum_column[job_window] - {2'd0, !job_axis}};
         end
-        4'd1: begin
+        STEP_PLUS_READ: begin
           address_tag <= '{search: 1'b0, window: job_window,
                            row: maximum_row[job_window] + {2'd0, job_axis},
                            column: maximum_column[job_window] + {2'd0, !job_axis}};

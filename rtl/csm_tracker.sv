@@ -161,7 +161,10 @@ module csm_tracker
   // Deformation
   //
   // Products in issue order: a_x*g_xx, b_x*g_yx, a_x*g_xy, b_x*g_yy, a_y*g_xx, b_y*g_yx,
-  // a_y*g_xy, b_y*g_yy. Each pair gives one entry of M*G - I.
+  // a_y*g_xy, b_y*g_yy. Each pair gives one entry of M*G - I. A product is formed from four
+  // 14 x 4 bit products, one per nibble of the gain, which are then added two at a time. The short
+  // products are written as sums of masked shifts because the Booth recoding that synthesis applies
+  // to a multiply is deeper for a 4-bit factor.
 
   logic [3:0]         issue_count;
   logic               issue_active;
@@ -170,10 +173,14 @@ module csm_tracker
   logic signed [13:0] operand_vector;
   logic signed [15:0] operand_gain;
 
-  logic               partial_valid;
-  logic [2:0]         partial_count;
-  logic signed [21:0] partial_high;
-  logic signed [22:0] partial_low;
+  logic                    partial_valid;
+  logic [2:0]              partial_count;
+  logic signed [17:0]      partial [4];
+
+  logic               pair_valid;
+  logic [2:0]         pair_count;
+  logic signed [21:0] pair_high;
+  logic signed [21:0] pair_low;
 
   logic               product_valid;
   logic [2:0]         product_count;
@@ -211,9 +218,9 @@ module csm_tracker
     endcase
   end
 
-  // (e + 1024) >> 11, then clipped to 14 bits
+  // (e + 1024) >> 11, with the 1024 already in the accumulator, then clipped to 14 bits
   always_comb begin
-    entry_rounded = 21'((entry_sum + 32'sd1024) >>> 11);
+    entry_rounded = 21'(entry_sum >>> 11);
     if (entry_rounded > 21'sd8191) begin
       entry_saturated = 14'h1fff;
       entry_clipped   = 1'b1;
@@ -230,12 +237,14 @@ module csm_tracker
     if (reset) begin
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
+      pair_valid    <= 1'b0;
       product_valid <= 1'b0;
       entry_valid   <= 1'b0;
     end else begin
       operand_valid <= issue_active;
       partial_valid <= operand_valid;
-      product_valid <= partial_valid;
+      pair_valid    <= partial_valid;
+      product_valid <= pair_valid;
       entry_valid   <= product_valid && product_count[0];
     end
   end
@@ -245,19 +254,33 @@ module csm_tracker
     operand_vector <= selected_vector;
     operand_gain   <= selected_gain;
 
+    // bit 15 of the gain has negative weight
     partial_count <= operand_count;
-    partial_high  <= operand_vector * $signed(operand_gain[15:8]);
-    partial_low   <= operand_vector * $signed({1'b0, operand_gain[7:0]});
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      logic signed [3:0][17:0] row;
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        row[bit_index] = (18'(operand_vector) <<< bit_index) & {18{operand_gain[4 * nibble + bit_index]}};
+      end
+      if (nibble == 3) begin
+        partial[nibble] <= $signed(row[0]) + $signed(row[1]) + $signed(row[2]) - $signed(row[3]);
+      end else begin
+        partial[nibble] <= $signed(row[0]) + $signed(row[1]) + $signed(row[2]) + $signed(row[3]);
+      end
+    end
 
-    product_count <= partial_count;
-    product       <= (30'(partial_high) <<< 8) + 30'(partial_low);
+    pair_count <= partial_count;
+    pair_high  <= (22'(partial[3]) <<< 4) + 22'(partial[2]);
+    pair_low   <= (22'(partial[1]) <<< 4) + 22'(partial[0]);
 
-    // identity subtracted on the diagonal
+    product_count <= pair_count;
+    product       <= (30'(pair_high) <<< 8) + 30'(pair_low);
+
+    // rounding constant, and the identity subtracted on the diagonal
     if (!product_count[0]) begin
       if (product_count == 3'd0 || product_count == 3'd6) begin
-        accumulator <= 32'(product) - 32'sd16777216;
+        accumulator <= 32'(product) - 32'sd16777216 + 32'sd1024;
       end else begin
-        accumulator <= 32'(product);
+        accumulator <= 32'(product) + 32'sd1024;
       end
     end
     entry_select <= product_count[2:1];
@@ -265,6 +288,9 @@ module csm_tracker
   end
 
   // Control
+  //
+  // record_valid rises 14 cycles after peak_done, six register stages after the last of the eight
+  // products is issued.
 
   logic start_finish;
   logic start_prepare;
@@ -386,8 +412,15 @@ module csm_tracker
       issue_count <= issue_count + 1'b1;
     end
 
+    // Constant slices: Yosys writes a variable part-select as a shift by a negative offset,
+    // which Verilator reads as out of range, so the netlist simulation lost these fields.
     if (entry_valid) begin
-      record_data[72 + 14 * entry_select +: 14] <= entry_saturated;
+      case (entry_select)
+        2'd0: record_data[85:72] <= entry_saturated;
+        2'd1: record_data[99:86] <= entry_saturated;
+        2'd2: record_data[113:100] <= entry_saturated;
+        default: record_data[127:114] <= entry_saturated;
+      endcase
       if (entry_clipped) begin
         record_data[10] <= 1'b1;
       end

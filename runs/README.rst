@@ -1,0 +1,89 @@
+Runs
+====
+
+This folder keeps the runs of the csm flow that decided something, with a
+short record of each (``NN_name.rst``) and the lane choice (lanes.rst). The
+picture ``csm_placed.png`` shows the latest one-lane placement and is made by
+``make picture`` from ``place.def``.
+
+.. image:: csm_placed.png
+
+In the picture, blue tiles give the standard-cell density (darker is denser),
+the buff boxes are the macros with their pin edge in red, and the green
+hatched strip is the pass-through lane with its three regions. The ports are
+marked at the die edge: pass-through in green, frame input in red, results in
+purple, register port in orange, scan in grey, clock and reset in black.
+
+Making a run
+------------
+
+Each stage of the flow is a make target, and a stage reruns only when the
+content of its inputs changes (the ``*.key`` files in the build folder). A run
+of its own goes into a folder of its own::
+
+    make place BUILD=/var/cache/csm/NAME                 # synthesis to detailed placement, one lane
+    make place BUILD=/var/cache/csm/NAME2 FFT_LANES=2    # the two-lane build
+    make checks early BUILD=/var/cache/csm/NAME          # own checks and the early sign-off run
+    make picture BUILD=/var/cache/csm/NAME               # this folder's csm_placed.png
+
+``make global_place`` stops after global placement. The reports are
+``global_place_timing.txt`` and ``place_timing.txt``, and ``make ci`` runs the
+whole placement, the checks, the early run and the sign-off checks lock,
+design, bench and mutants.
+
+Table
+-----
+
+Timing is setup at SS from the flow's own report, with the scan flops, clock
+gates, 5% derates and 27 ps of uncertainty in and the clock still ideal. Hold
+is the worst hold slack of the same report. Overflow is global placement's
+final figure. Area is the design area as the tool gives it, including the
+12,640 um2 of macros, and utilization is ``report_design_area``'s figure after
+placement. Cells are standard cells without taps after placement, and the
+synthesized count for the synthesis runs. No run has been routed yet, so there
+is no DRC count. A dash means the figure was not reported or not kept.
+
+=== ======================= ======= ========= ===== ======== ===== ======== ====== ===== ===== ================
+Run Stage reached           WNS ps  TNS ps    Hold  Overflow DRC   Area     Cells  Util. Lanes Commit
+=== ======================= ======= ========= ===== ======== ===== ======== ====== ===== ===== ================
+01  synthesis               --      --        --    --       --    22,184   73,099 --    2     6c7c03b
+02  synthesis               --      --        --    --       --    21,895   71,489 --    2     uncommitted
+03  detailed placement,     --      --        --    0.0998   --    --       --     --    2     uncommitted
+    stopped (DPL-0033)
+03  global placement,       --      --        --    --       --    --       --     --    2     uncommitted
+    stopped at its checks
+04  detailed placement      -316.4  -37,789.0 --    --       --    --       --     --    2     6c7c03b
+05  detailed placement      -165.7  -16,466.4 --    0.0999   --    23,802   78,543 54%   2     uncommitted
+06  global placement,       --      --        --    0.878    --    --       55,648 --    1     uncommitted
+    stopped (GPL-0307)
+06  global placement        -108.5  -5,496.6  --    0.0990   --    --       55,648 --    1     uncommitted
+07  detailed placement      +14.5   0.0       +11.1 0.0999   --    21,002   51,738 53%   1     uncommitted
+07  detailed placement      +5.6    0.0       +11.2 0.0989   --    22,733   64,737 53%   2     uncommitted
+07  detailed placement      +7.6    0.0       +11.1 0.0992   --    20,996   51,694 53%   1     uncommitted
+07  detailed placement      +24.9   0.0       +11.1 0.0992   --    20,996   51,694 53%   1     uncommitted
+07  detailed placement      +24.1   0.0       +11.2 0.0998   --    21,021   51,539 53%   1     uncommitted
+=== ======================= ======= ========= ===== ======== ===== ======== ====== ===== ===== ================
+
+Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
+the row gives the same sources synthesized again. Run 04 has no kept key, so
+its commit is the one that was current at the time. Run 05 used the flow of
+5618f3b with a ``csm_peak.sv`` that differs from the committed one. The runs of
+06 and 07 used RTL that was still being edited. The last row is the current
+placement and the default flow, and 07_one_lane_placement.rst tells the rows
+of 07 apart.
+
+Records
+-------
+
+============================== =============================================
+Record                         Decision
+============================== =============================================
+01_first_synthesis.rst         The netlist is near the size limit.
+02_hieropt.rst                 Synthesis optimizes across module boundaries.
+03_macro_stop.rst              Placement stops early on a bad database.
+04_first_placement.rst         Setup repair belongs in the placement stage.
+05_two_lane_placement.rst      Pipeline the FFT multiplier and the tracker.
+06_one_lane_divergence.rst     Wider lane ends.
+07_one_lane_placement.rst      The one-lane placement with setup repair.
+lanes.rst                      One FFT lane.
+============================== =============================================
