@@ -36,7 +36,7 @@ Pins and sides
 +------------------------+--------------------------------------------------------+--------+------------------------------------+
 
 The pass-through lane is a 16 um strip along the south edge, and its pins sit at the lane's two ends. The outline is
-about 280 x 134 um (an estimate, fixed at RTL freeze from the trial synthesis).
+289.7 x 138.0 um for the one-lane trial netlist (run 08 of runs/), fixed at RTL freeze.
 
 
 Clocks and resets

@@ -58,6 +58,7 @@ Run Stage reached           WNS ps  TNS ps    Hold  Overflow DRC   Area     Cell
     stopped (GPL-0307)
 06  global placement        -108.5  -5,496.6  --    0.0990   --    --       55,648 --    1     uncommitted
 07  detailed placement      +14.5   0.0       +11.1 0.0999   --    21,002   51,738 53%   1     uncommitted
+08  detailed placement      +29.0   0.0       +11.1 --       --    21,027   51,601 53%   1     b88ac06
 07  detailed placement      +5.6    0.0       +11.2 0.0989   --    22,733   64,737 53%   2     uncommitted
 07  detailed placement      +7.6    0.0       +11.1 0.0992   --    20,996   51,694 53%   1     uncommitted
 07  detailed placement      +24.9   0.0       +11.1 0.0992   --    20,996   51,694 53%   1     uncommitted
@@ -85,5 +86,7 @@ Record                         Decision
 05_two_lane_placement.rst      Pipeline the FFT multiplier and the tracker.
 06_one_lane_divergence.rst     Wider lane ends.
 07_one_lane_placement.rst      The one-lane placement with setup repair.
+08_clean_checkout.rst          The CI run on a clean checkout of b88ac06.
+mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
 ============================== =============================================

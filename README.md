@@ -1,0 +1,68 @@
+# Karlskrona-CSM
+
+Karlskrona-CSM is one of the four cepstral strain mapping engines of a 4D-STEM diffraction processor. It takes
+the 64x64 binned diffraction frames of every fourth scan line and returns, for each probe position, two refined
+lattice vectors and the 2x2 deformation against the reference lattice. Each frame goes through a dose floor, a
+base-2 log and a 2D window, a 64-point FFT over rows and then columns (through a double-buffered transpose memory
+of eight SRAM macros), a peak search and fit in the power cepstrum, and a tracker that predicts the next windows
+from the previous line. The block also carries the chip's 258-bit raw-frame bus across its outline in exactly two
+cycles. It is a flat ASAP7 block at 1.125 GHz with ten SRAM macros.
+
+![Placed layout](runs/csm_placed.png)
+
+The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst)
+and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
+[runs/](runs/README.rst).
+
+**Status: not signed off.** The design is built through detailed placement with timing repair. Clock tree,
+routing, GDS and the whole sign-off run have not been made yet, so only the checks listed below have a figure.
+RTL freeze has not been declared.
+
+## Targets and results
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | setup WNS +29.0 ps, TNS 0 at detailed placement, ideal clock | runs/08 (clean checkout of b88ac06) |
+| Placed setup WNS, trial netlist | no worse than -44 ps | +29.0 ps | runs/08 |
+| Hold (8 ps uncertainty) at SS and FF | >= 0 | +11.1 ps at SS, ideal clock; FF not run | runs/08 |
+| Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | `signoff run --only bench`, workload run |
+| Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same run |
+| FFT samples per cycle | 1 to 2, nearest 50,000 cells | 1 (54,894 cells at one lane against 71,489 at two) | runs/lanes.rst |
+| Cells (ceiling) | 100,000 | 52,327 synthesized, 51,601 placed | runs/08 |
+| Starting utilization | 52% | 52.00% (`make check-utilization`) | runs/08 |
+| Outline | about 2.1:1, long east to west | 289.7 x 138.0 um core (2.10:1) | runs/08 |
+| SLVT share | <= 32% of cells | 3.2% (`make check-slvt`) | runs/08 |
+| Signals on M1 to M7, power on M8 and M9 | | set in the flow and held by `make check-floorplan`; nothing routed yet | |
+| Static IR drop per rail | <= 3% | not measured (no routed database) | |
+| Port budgets, derates, drivers and loads | the specification's limits | `signoff run --early` on the placed database: PARTIAL, nothing failed | CI |
+| Bench on the RTL | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | PASS; 5 survivors still to answer with better tests (listed in runs/mutants.rst) | `signoff run --only mutants` |
+| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps | not started | |
+
+## Building and testing
+
+The tools are the machine's: Yosys (with read_slang), OpenROAD, Verilator, KLayout, Python 3 with NumPy, and the
+`signoff` command, which is the project's sign-off and which no project file wraps or copies. The ASAP7 kit comes
+from `$FLOW_HOME/platforms/asap7`; nothing of it is copied into this repository.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the flow from synthesis to detailed placement (stopping on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply pin), the own checks of the floorplan, utilization and
+SLVT share, `signoff run signoff/csm.toml --early` on the placed database, and
+`signoff run signoff/csm.toml --only lock,design,bench,mutants`. A clean checkout took 15 minutes on 4 to 8 threads (runs/08).
+
+Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `checks`, `picture`, and the
+unit benches `make unit-fft`, `unit-datapath`, `unit-backend`, `unit-control`. The reference model and the test
+cases: `python3 model/test_model.py` and `python3 model/make_cases.py` (which rewrites tests/cases/).
+Make a build folder a link to a folder outside the checkout (`ln -s /var/cache/csm/build build`) so that a run
+starts empty.
+
+## Open
+
+Every check that fails or has not run is listed in signoff/pending with its reason. The next work is the scan
+stitching, clock tree, routing and the first whole sign-off run, then coverage to 90% and RTL freeze, then the
+top-level I/O revision.
