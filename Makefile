@@ -9,14 +9,15 @@ LIB_DIR := $(BUILD)/lib
 
 THREADS ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-export BUILD_DIR LIB_DIR THREADS PLACE_THREADS
+export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS
 
-.PHONY: all synth scan floorplan pdn global_place place picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: clock-skew port-margin own-checks signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -69,6 +70,29 @@ $(BUILD_DIR)/global_place.key: $(BUILD_DIR)/pdn.odb FORCE
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/global_place.odb FORCE
 	$(call key,place,$< flow/place.tcl $(PLACE_COMMON))
 
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/lane.tcl constraints/func.sdc
+
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.odb FORCE
+	$(call key,cts,$< flow/cts.tcl $(ROUTE_COMMON))
+
+$(BUILD_DIR)/stitch.key: $(BUILD_DIR)/cts.odb FORCE
+	$(call key,stitch,$< flow/stitch.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/repair.key: $(BUILD_DIR)/stitch.odb FORCE
+	$(call key,repair,$< flow/repair.tcl $(ROUTE_COMMON))
+
+$(BUILD_DIR)/global_route.key: $(BUILD_DIR)/repair.odb FORCE
+	$(call key,global_route threads $(ROUTE_THREADS),$< flow/global_route.tcl $(ROUTE_COMMON))
+
+$(BUILD_DIR)/detail_route.key: $(BUILD_DIR)/global_route.odb FORCE
+	$(call key,detail_route threads $(ROUTE_THREADS),$< flow/detail_route.tcl $(ROUTE_COMMON))
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb FORCE
+	$(call key,final,$< flow/final.tcl $(ROUTE_COMMON))
+
+$(BUILD_DIR)/gds.key: $(BUILD_DIR)/final.odb scripts/stream_gds.sh FORCE
+	$(call key,gds,$(BUILD_DIR)/final.def scripts/stream_gds.sh)
+
 # Stages
 synth: $(BUILD_DIR)/synth.v
 scan: $(BUILD_DIR)/scan.odb
@@ -76,6 +100,13 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+stitch: $(BUILD_DIR)/stitch.odb
+repair: $(BUILD_DIR)/repair.odb
+global_route: $(BUILD_DIR)/global_route.odb
+detail_route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Each stage logs to its own file and shows the log's end when it fails
 run = $(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
@@ -98,6 +129,27 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.key | $(LIBERTY)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key | $(LIBERTY)
 	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key | $(LIBERTY)
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.key | $(LIBERTY)
+	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.key | $(LIBERTY)
+	$(call run,repair,$(OPENROAD) flow/repair.tcl)
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key | $(LIBERTY)
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/detail_route.key | $(LIBERTY)
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(LIBERTY)
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.key
+	$(call run,gds,scripts/stream_gds.sh $(BUILD_DIR) $(DESIGN))
 
 # Own checks of the plan's targets
 checks: check-utilization check-slvt check-floorplan
@@ -131,12 +183,36 @@ early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
 
 signoff-function: FORCE
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function
 
 ci: place checks early signoff-function
+
+# Own checks of the routed design
+ROUTED_CHECK = DATABASE=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef SDC=constraints/func.sdc
+CLOCK_SKEW_LIMIT_PS ?= 60
+
+clock-skew: $(BUILD_DIR)/final.odb
+	$(ROUTED_CHECK) CORNER=SS SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(BUILD_DIR)/clock_skew_SS.txt \
+	  $(OPENROAD) scripts/clock_skew.tcl
+	$(ROUTED_CHECK) CORNER=FF SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(BUILD_DIR)/clock_skew_FF.txt \
+	  $(OPENROAD) scripts/clock_skew.tcl
+
+port-margin: $(BUILD_DIR)/final.odb
+	$(ROUTED_CHECK) BUDGETS=base REPORT=$(BUILD_DIR)/port_margin_base.txt $(OPENROAD) scripts/port_margin.tcl
+	$(ROUTED_CHECK) BUDGETS=eco REPORT=$(BUILD_DIR)/port_margin_eco.txt $(OPENROAD) scripts/port_margin.tcl
+
+own-checks: check-utilization check-slvt check-floorplan clock-skew port-margin scan-shift reset-xcheck
+
+# The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv
+RECORD ?=
+# Both always run, and either failing fails the target
+signoff: $(BUILD_DIR)/final.gds FORCE
+	$(MAKE) -k own-checks; own=$$?; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN); whole=$$?; \
+	echo "own checks exit $$own, signoff exit $$whole"; test $$own -eq 0 -a $$whole -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 # Unit benches
--include $(wildcard tb/unit/*.mk)
+-include $(wildcard tb/unit/*.mk) $(wildcard tb/gate/*.mk)

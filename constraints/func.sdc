@@ -31,9 +31,13 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
-# Frame input
+# Frame input. The top-level ECO raises this budget and the pass-through
+# output's, and the base is also timed at those values (scripts/port_margin.tcl).
+if {![info exists ::frame_input_budget]} {
+  set ::frame_input_budget 355
+}
 set frame_inputs [get_ports {frame_data* frame_valid frame_sof frame_sol}]
-set_input_delay {*}$core_clock -max 355 $frame_inputs
+set_input_delay {*}$core_clock -max $::frame_input_budget $frame_inputs
 set_input_delay {*}$core_clock -min 0 $frame_inputs
 set_output_delay {*}$core_clock -max 355 [get_ports frame_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports frame_ready]
@@ -47,7 +51,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports result_ready]
 # Pass-through
 set_input_delay {*}$core_clock -max 355 [get_ports pt_in_*]
 set_input_delay {*}$core_clock -min 0 [get_ports pt_in_*]
-set_output_delay {*}$core_clock -max 355 [get_ports pt_out_*]
+if {![info exists ::pass_through_output_budget]} {
+  set ::pass_through_output_budget 355
+}
+set_output_delay {*}$core_clock -max $::pass_through_output_budget [get_ports pt_out_*]
 set_output_delay {*}$core_clock -min 0 [get_ports pt_out_*]
 
 # Register port

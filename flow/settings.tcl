@@ -63,6 +63,33 @@ set place_density 0.62
 set setup_margin 25
 set repair_passes 200
 
+# Clock tree
+# The platform's clock wire estimate is 51 ohm/um, far above M5's 19.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_tree_cell ICGx1_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# The macros' 50 ps hold is met by clocking them ahead of the registers (ps at SS)
+set macro_clock_buffer {BUFx8_ASAP7_75t_L A Y}
+set macro_clock_lead 60
+set macro_buffer_delay 20
+set macro_clock_reach 100
+set macro_clock_wire_cost 0.2
+set macro_clock_rounds 4
+set hold_margin 10
+
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set route_adjustment 0.25
+# Repair at global route keeps less in hand than at placement
+set route_setup_margin 10
+set route_iterations 64
+
+# Fill
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

@@ -16,6 +16,161 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Static IR drop is fed from the chip's bump pads, 16 um squares on a 50 um
+# pitch, VDD pads at (25 + 50i, 25 + 50j) um from the block's origin and VSS
+# pads 25 um east of them, through the M9 straps under each pad.
+[power]
+mode = "func"
+# Feed points printed by scripts/power_sources.tcl
+sources.VDD = [
+  ["M9", 21.020, 19.000],
+  ["M9", 21.020, 25.000],
+  ["M9", 21.020, 31.000],
+  ["M9", 31.820, 19.000],
+  ["M9", 31.820, 25.000],
+  ["M9", 31.820, 31.000],
+  ["M9", 21.020, 69.000],
+  ["M9", 21.020, 75.000],
+  ["M9", 21.020, 81.000],
+  ["M9", 31.820, 69.000],
+  ["M9", 31.820, 75.000],
+  ["M9", 31.820, 81.000],
+  ["M9", 21.020, 119.000],
+  ["M9", 21.020, 125.000],
+  ["M9", 21.020, 131.000],
+  ["M9", 31.820, 119.000],
+  ["M9", 31.820, 125.000],
+  ["M9", 31.820, 131.000],
+  ["M9", 75.020, 19.000],
+  ["M9", 75.020, 25.000],
+  ["M9", 75.020, 31.000],
+  ["M9", 75.020, 69.000],
+  ["M9", 75.020, 75.000],
+  ["M9", 75.020, 81.000],
+  ["M9", 75.020, 119.000],
+  ["M9", 75.020, 125.000],
+  ["M9", 75.020, 131.000],
+  ["M9", 118.220, 19.000],
+  ["M9", 118.220, 25.000],
+  ["M9", 118.220, 31.000],
+  ["M9", 129.020, 19.000],
+  ["M9", 129.020, 25.000],
+  ["M9", 129.020, 31.000],
+  ["M9", 118.220, 69.000],
+  ["M9", 118.220, 75.000],
+  ["M9", 118.220, 81.000],
+  ["M9", 129.020, 69.000],
+  ["M9", 129.020, 75.000],
+  ["M9", 129.020, 81.000],
+  ["M9", 118.220, 119.000],
+  ["M9", 118.220, 125.000],
+  ["M9", 118.220, 131.000],
+  ["M9", 129.020, 119.000],
+  ["M9", 129.020, 125.000],
+  ["M9", 129.020, 131.000],
+  ["M9", 172.220, 19.000],
+  ["M9", 172.220, 25.000],
+  ["M9", 172.220, 31.000],
+  ["M9", 172.220, 69.000],
+  ["M9", 172.220, 75.000],
+  ["M9", 172.220, 81.000],
+  ["M9", 172.220, 119.000],
+  ["M9", 172.220, 125.000],
+  ["M9", 172.220, 131.000],
+  ["M9", 226.220, 19.000],
+  ["M9", 226.220, 25.000],
+  ["M9", 226.220, 31.000],
+  ["M9", 226.220, 69.000],
+  ["M9", 226.220, 75.000],
+  ["M9", 226.220, 81.000],
+  ["M9", 226.220, 119.000],
+  ["M9", 226.220, 125.000],
+  ["M9", 226.220, 131.000],
+  ["M9", 269.420, 19.000],
+  ["M9", 269.420, 25.000],
+  ["M9", 269.420, 31.000],
+  ["M9", 280.220, 19.000],
+  ["M9", 280.220, 25.000],
+  ["M9", 280.220, 31.000],
+  ["M9", 269.420, 69.000],
+  ["M9", 269.420, 75.000],
+  ["M9", 269.420, 81.000],
+  ["M9", 280.220, 69.000],
+  ["M9", 280.220, 75.000],
+  ["M9", 280.220, 81.000],
+  ["M9", 269.420, 119.000],
+  ["M9", 269.420, 125.000],
+  ["M9", 269.420, 131.000],
+  ["M9", 280.220, 119.000],
+  ["M9", 280.220, 125.000],
+  ["M9", 280.220, 131.000]
+]
+sources.VSS = [
+  ["M9", 50.220, 19.000],
+  ["M9", 50.220, 25.000],
+  ["M9", 50.220, 31.000],
+  ["M9", 50.220, 69.000],
+  ["M9", 50.220, 75.000],
+  ["M9", 50.220, 81.000],
+  ["M9", 50.220, 119.000],
+  ["M9", 50.220, 125.000],
+  ["M9", 50.220, 131.000],
+  ["M9", 93.420, 19.000],
+  ["M9", 93.420, 25.000],
+  ["M9", 93.420, 31.000],
+  ["M9", 104.220, 19.000],
+  ["M9", 104.220, 25.000],
+  ["M9", 104.220, 31.000],
+  ["M9", 93.420, 69.000],
+  ["M9", 93.420, 75.000],
+  ["M9", 93.420, 81.000],
+  ["M9", 104.220, 69.000],
+  ["M9", 104.220, 75.000],
+  ["M9", 104.220, 81.000],
+  ["M9", 93.420, 119.000],
+  ["M9", 93.420, 125.000],
+  ["M9", 93.420, 131.000],
+  ["M9", 104.220, 119.000],
+  ["M9", 104.220, 125.000],
+  ["M9", 104.220, 131.000],
+  ["M9", 147.420, 19.000],
+  ["M9", 147.420, 25.000],
+  ["M9", 147.420, 31.000],
+  ["M9", 147.420, 69.000],
+  ["M9", 147.420, 75.000],
+  ["M9", 147.420, 81.000],
+  ["M9", 147.420, 119.000],
+  ["M9", 147.420, 125.000],
+  ["M9", 147.420, 131.000],
+  ["M9", 201.420, 19.000],
+  ["M9", 201.420, 25.000],
+  ["M9", 201.420, 31.000],
+  ["M9", 201.420, 69.000],
+  ["M9", 201.420, 75.000],
+  ["M9", 201.420, 81.000],
+  ["M9", 201.420, 119.000],
+  ["M9", 201.420, 125.000],
+  ["M9", 201.420, 131.000],
+  ["M9", 244.620, 19.000],
+  ["M9", 244.620, 25.000],
+  ["M9", 244.620, 31.000],
+  ["M9", 255.420, 19.000],
+  ["M9", 255.420, 25.000],
+  ["M9", 255.420, 31.000],
+  ["M9", 244.620, 69.000],
+  ["M9", 244.620, 75.000],
+  ["M9", 244.620, 81.000],
+  ["M9", 255.420, 69.000],
+  ["M9", 255.420, 75.000],
+  ["M9", 255.420, 81.000],
+  ["M9", 244.620, 119.000],
+  ["M9", 244.620, 125.000],
+  ["M9", 244.620, 131.000],
+  ["M9", 255.420, 119.000],
+  ["M9", 255.420, 125.000],
+  ["M9", 255.420, 131.000]
+]
+
 # Scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,146 @@
+# Clock trees for clk and reg_clk, and the macro clock pins
+source [file join [file dirname [info script]] corners.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir lane.tcl]
+read_db $build_dir/place.odb
+
+set block [ord::get_db_block]
+set sdc [file normalize [file join $flow_dir .. constraints func.sdc]]
+read_constraints $sdc $build_dir/cts_check_setup.txt
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $repair_dont_use
+
+# Clock gates take the tree's flavour: the RVT gate that synthesis maps is
+# slow and its delay varies with load, which shows as skew between gated branches
+set gate_master [[ord::get_db] findMaster $clock_gate_tree_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock gates: $swapped swapped to $clock_gate_tree_cell"
+
+# The tree builder would give the macros a tree of their own, balanced apart
+# from the registers. Their clock pins are taken off the net here and given a
+# buffer each on the register tree below.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+
+# Each macro gets a buffer of its own, placed beside the tree buffer that feeds
+# it, so that the long wire to the macro hangs on the macro's buffer and leaves
+# the tree's nets as they were built. The feed starts at the tree net, within
+# reach, whose arrival at SS comes closest to the register mean less the lead
+# that the macro's 50 ps hold needs, and moves up the tree one buffer at a time
+# while the macro's measured lead falls short.
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [register_mean]
+set tree_pins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*_clk_regs $name] && ![string match *_reg_clk_regs $name]} {
+    lappend tree_pins [list $inst [get_property [get_pins $name/Y] arrival_max_rise]]
+  }
+}
+
+lassign $macro_clock_buffer buffer_name buffer_input buffer_output
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+set target [expr {$mean - $macro_clock_lead - $macro_buffer_delay}]
+set macro_buffers {}
+set index 0
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach entry $tree_pins {
+    lassign $entry inst time
+    lassign [$inst getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
+    if {$distance > $macro_clock_reach} continue
+    set miss [expr {abs($time - $target) + $macro_clock_wire_cost * $distance}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $inst
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree buffer within $macro_clock_reach um of [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clk_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm $buffer_input] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm $buffer_output] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $iterm]
+  incr index
+}
+
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+  estimate_parasitics -placement
+  set mean [register_mean]
+  set moved 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm
+    set macro [[$iterm getInst] getName]
+    set lead [expr {$mean - [get_property [get_pins $macro/clk] arrival_max_rise]}]
+    set feed [net_driver [[$buffer findITerm $buffer_input] getNet]]
+    puts [format "Macro clock, round %d: %s fed from %s, lead %.1f ps" $round $macro [$feed getName] $lead]
+    if {$lead >= $macro_clock_lead} continue
+    set parent [net_driver [[$feed findITerm A] getNet]]
+    if {$parent eq ""} continue
+    set input [$buffer findITerm $buffer_input]
+    $input disconnect
+    $input connect [[$parent findITerm Y] getNet]
+    $buffer setLocation {*}[$parent getLocation]
+    incr moved
+  }
+  if {!$moved} break
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $sdc $build_dir/cts_check_setup.txt
+set report $build_dir/cts_timing.txt
+tee -quiet -file $report {report_clock_skew}
+tee -quiet -append -file $report {report_worst_slack -max}
+tee -quiet -append -file $report {report_worst_slack -min}
+
+write_db $build_dir/cts.odb

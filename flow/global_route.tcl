@@ -1,0 +1,61 @@
+# Global route, and repair on its parasitics
+source [file join [file dirname [info script]] corners.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir lane.tcl]
+read_db $build_dir/repair.odb
+
+set ::clock_tree_built 1
+read_constraints [file normalize [file join $flow_dir .. constraints func.sdc]] \
+  $build_dir/global_route_check_setup.txt
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $repair_dont_use
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+# A failed route is kept for the congestion picture before the stage stops
+set_thread_count $::env(ROUTE_THREADS)
+pin_access
+set congestion $build_dir/congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
+  write_db $build_dir/global_route_failed.odb
+  error "global route failed: $message"
+}
+
+# Repair on the routed estimate; the moved cells are routed again incrementally
+estimate_parasitics -global_routing
+set report $build_dir/global_route_timing.txt
+tee -quiet -file $report {report_worst_slack -max}
+tee -quiet -append -file $report {report_tns}
+tee -quiet -append -file $report {report_worst_slack -min}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
+set mode_ports [get_ports scan_en]
+unset_case_analysis $mode_ports
+# A call can stop with endpoints left (RSZ-0064), and a new call from where
+# it stopped goes on
+for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
+}
+set_case_analysis 0 $mode_ports
+adopt_lane_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+check_supplies
+
+estimate_parasitics -global_routing
+tee -quiet -append -file $report {report_design_area}
+tee -quiet -append -file $report {report_worst_slack -max}
+tee -quiet -append -file $report {report_tns}
+tee -quiet -append -file $report {report_worst_slack -min}
+tee -quiet -append -file $report {report_checks -path_delay max -group_path_count 10 -format end}
+tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 10 -format end}
+tee -quiet -append -file $report {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
+tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts [format "Global route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $build_dir/global_route.odb
