@@ -195,6 +195,29 @@ def edge_peak_case():
     return case
 
 
+# vector a reaches past column 16 of the cepstrum
+LONG_REFERENCE = np.array([[18.0, -3.0],
+                           [2.0, 10.0]])
+
+
+def long_vector_case():
+    """Vector a of 18 pixels, and b starts two pixels off its peak on both axes.
+
+    Window a covers columns 15 to 21, nearly all in the second sample slot of the transpose
+    words (columns 16 to 31). Window b has its maximum in the corner of the search area, so the fit of
+    its v axis uses the capture row beyond the search area. The window stays off to keep the case
+    short, which biases the fit by about 0.1 pixel, so its strain is not reported.
+    """
+    case = Case("long_vector", reference=LONG_REFERENCE)
+    start = LONG_REFERENCE + np.array([[0.0, 2.0], [0.0, 2.0]])
+    case.write(*reference_writes(reference=LONG_REFERENCE, start=start), COMMIT)
+    for position in range(3):
+        strain = np.array([[0.01, 0.0], [0.0, -0.01]]) * position
+        frame = case.add_frame(diffraction_pattern(strained(strain, LONG_REFERENCE), seed=900 + position))
+        case.play(frame, sol=position == 0)
+    return case
+
+
 # rotation in degrees per position
 # At radius 1, line 1 keeps its peaks only through the previous-line term.
 LINE_ROTATIONS = (
@@ -223,6 +246,20 @@ def lines_case():
             # the scan-start line begins without sol, and one frame loses its frame_sof
             sol = position == 0 and line != 4
             case.play(frame, sol=sol, strain=strain, framing_error=(line, position) == (1, 2))
+    return case
+
+
+def paired_lines_case():
+    """The workload's frames in lines of two, so that neighbouring frames differ in line_start.
+
+    The window stays off, as in long_vector, and the strain is not reported.
+    """
+    case = Case("paired_lines")
+    case.write(*reference_writes(), COMMIT)
+    for position in range(8):
+        strain = np.array([[0.005, 0.002], [0.0, -0.003]]) * position
+        frame = case.add_frame(diffraction_pattern(strained(strain), seed=100 + position))
+        case.play(frame, sol=position % 2 == 0)
     return case
 
 
@@ -275,8 +312,8 @@ def config_change_case():
     return case
 
 
-CASE_BUILDERS = (workload_case, impulse_case, vacuum_case, flat_case, edge_peak_case, lines_case,
-                 long_line_case, config_change_case)
+CASE_BUILDERS = (workload_case, impulse_case, vacuum_case, flat_case, edge_peak_case, long_vector_case,
+                 lines_case, paired_lines_case, long_line_case, config_change_case)
 
 
 # files
