@@ -17,7 +17,7 @@ RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS
 
-.PHONY: clock-skew port-margin own-checks signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: clock-skew port-margin own-checks signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -87,7 +87,10 @@ $(BUILD_DIR)/global_route.key: $(BUILD_DIR)/repair.odb FORCE
 $(BUILD_DIR)/detail_route.key: $(BUILD_DIR)/global_route.odb FORCE
 	$(call key,detail_route threads $(ROUTE_THREADS),$< flow/detail_route.tcl $(ROUTE_COMMON))
 
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/route_repair.key: $(BUILD_DIR)/route.odb FORCE
+	$(call key,route_repair threads $(ROUTE_THREADS),$< flow/route_repair.tcl $(ROUTE_COMMON))
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/route_repair.odb FORCE
 	$(call key,final,$< flow/final.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/gds.key: $(BUILD_DIR)/final.odb scripts/stream_gds.sh FORCE
@@ -105,6 +108,7 @@ stitch: $(BUILD_DIR)/stitch.odb
 repair: $(BUILD_DIR)/repair.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/route.odb
+route_repair: $(BUILD_DIR)/route_repair.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -144,6 +148,9 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key | $(LIBERTY)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/detail_route.key | $(LIBERTY)
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/route_repair.key | $(LIBERTY)
+	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(LIBERTY)
 	$(call run,final,$(OPENROAD) flow/final.tcl)

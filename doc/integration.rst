@@ -84,7 +84,9 @@ Power
 
 The block's grid ends in an M8/M9 mesh. For static IR drop we assume that the chip's bump array feeds each rail
 through 16 um pads on a 50 um pitch, with VDD and VSS offset by 25 um, and that the top connects the block at the M9
-points under those pads. The block's sign-off takes those points as its sources. If the chip's pad array falls
+points under those pads. We place the VDD pads at (25 + 50i, 25 + 50j) um from the block's origin and the VSS pads
+25 um east of them, which gives 18 VDD and 15 VSS pads on the block. The block's sign-off takes three points on each
+M9 strap under a pad as its sources (``scripts/power_sources.tcl`` prints them from the database). If the chip's pad array falls
 differently on the block, the block's IR result no longer holds and must be repeated.
 
 The block's share of the drop budget is 3% per rail, measured from those M9 points to the cell pins, with the SRAM

@@ -604,11 +604,41 @@ Modes, scan and clock gating
 
 The flow replaces every flop except the synchronizer stages by a scan flop and stitches 16 chains. Chains 0 to 14 hold
 clk flops, the pass-through stages included, and chain 15 the reg_clk flops. The RTL only carries ``scan_in`` and
-``scan_out`` (tied low), and the flow connects them.
+``scan_out`` (tied low), and the flow connects them. The kit's scan flop has only an inverted output, so each stage
+inverts and a chain of odd length delivers its input inverted.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``csm_clock_gate``, used where a wide register group loads rarely
-(the peak unit's window store, for example). The gate's test enable is ``scan_en``, so every gated register shifts
-in shift mode. The pass-through and the synchronizers are never gated.
+The chains are stitched after the clock tree. The clk flops are split into 15 columns of equal count from west to
+east (735 or 736 flops each), and each chain runs south along the west half of its column and back north along the
+east half, so both of its ends lie towards the scan pins on the north edge. Inside a half, the flops of one clock leaf
+net stay together. A shift path between two leaves carries their skew into its hold check, and grouping by leaf keeps
+such paths to one per leaf and half. Chain 15 orders the 120 reg_clk flops the same way. The flow writes the chains
+to ``scan_chains.txt`` in the build folder, and ``make scan-shift`` shifts a pattern through every chain of the final
+netlist and checks each length and parity against that file.
+
+Clock gates are ``ICGx1`` cells behind ``csm_clock_gate``, used where a wide register group loads rarely (the peak
+unit's window store, for example). The RTL names the RVT cell ``ICGx1_ASAP7_75t_R``, and the flow swaps it for the
+LVT cell of the same size before the clock tree is built, because the RVT gate was slow and its delay varied with its
+load. The gate's test enable is ``scan_en``, so every gated register shifts in shift mode. The pass-through and the
+synchronizers are never gated.
+
+
+Clock tree
+==========
+
+Both clocks get a tree from OpenROAD's builder with BUFx4, BUFx8 and BUFx12f buffers (BUFx12f at the root), sink
+clusters of at most 20 within 40 um, and levels balanced across the gated branches. The flow estimates clock wires on
+M5, whose resistance is 19 ohm/um, because the platform's default of 51 ohm/um made the tree much too slow.
+
+The macros are kept off the builder's tree. Their clock pins are taken off the net before the tree is built, and each
+macro then gets a BUFx8 of its own beside its clock pin. The buffer is fed from the tree net within 100 um whose
+arrival at SS comes closest to the register mean less 60 ps of lead and less 75 ps for the buffer with its long input
+wire, the delay measured on the first tree. The lead is what lets the macros' 50 ps hold be met with few hold buffers.
+It costs the same amount of setup on the paths into the macros, which have more than 500 ps of slack. The flow prints
+each macro's lead, and ``make clock-skew`` measures it on the final database.
+
+``make clock-skew`` reports the insertion delay of every sink at SS and FF from the final database and its extracted
+parasitics, registers, clock gates and macro clock pins apart, with each macro's lead. It fails when a clock is not
+propagated, when a sink has no arrival, or when the register skew of a clock exceeds ``CLOCK_SKEW_LIMIT_PS`` (60 ps).
 
 
 Floorplan

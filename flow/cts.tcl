@@ -40,12 +40,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
 
-# Each macro gets a buffer of its own, placed beside the tree buffer that feeds
-# it, so that the long wire to the macro hangs on the macro's buffer and leaves
-# the tree's nets as they were built. The feed starts at the tree net, within
-# reach, whose arrival at SS comes closest to the register mean less the lead
-# that the macro's 50 ps hold needs, and moves up the tree one buffer at a time
-# while the macro's measured lead falls short.
+# Each macro gets a BUFx8 of its own beside its clock pin, fed from the tree
+# net, within reach, whose arrival at SS comes closest to the register mean less
+# the lead that the macro's 50 ps hold needs and less the delay of that buffer
+# with its long input wire. That delay was measured at about 75 ps in the first
+# routed run. The lead that results is printed for each macro.
 proc register_mean {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -54,15 +53,6 @@ proc register_mean {} {
     }
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 set_propagated_clock [all_clocks]
@@ -104,32 +94,20 @@ foreach iterm $macro_clock_pins {
   [$buffer findITerm $buffer_input] connect [[$best findITerm Y] getNet]
   [$buffer findITerm $buffer_output] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[$best getLocation]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   lappend macro_buffers [list $buffer $iterm]
   incr index
 }
 
-for {set round 0} {$round < $macro_clock_rounds} {incr round} {
-  estimate_parasitics -placement
-  set mean [register_mean]
-  set moved 0
-  foreach entry $macro_buffers {
-    lassign $entry buffer iterm
-    set macro [[$iterm getInst] getName]
-    set lead [expr {$mean - [get_property [get_pins $macro/clk] arrival_max_rise]}]
-    set feed [net_driver [[$buffer findITerm $buffer_input] getNet]]
-    puts [format "Macro clock, round %d: %s fed from %s, lead %.1f ps" $round $macro [$feed getName] $lead]
-    if {$lead >= $macro_clock_lead} continue
-    set parent [net_driver [[$feed findITerm A] getNet]]
-    if {$parent eq ""} continue
-    set input [$buffer findITerm $buffer_input]
-    $input disconnect
-    $input connect [[$parent findITerm Y] getNet]
-    $buffer setLocation {*}[$parent getLocation]
-    incr moved
-  }
-  if {!$moved} break
+estimate_parasitics -placement
+set mean [register_mean]
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm
+  set macro [[$iterm getInst] getName]
+  set feed [[[$buffer findITerm $buffer_input] getNet] getName]
+  set lead [expr {$mean - [get_property [get_pins $macro/clk] arrival_max_rise]}]
+  puts [format "Macro clock: %s fed from %s, lead %.1f ps over the register mean" $macro $feed $lead]
 }
 global_connect
 detailed_placement

@@ -5,7 +5,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
   -droute_end_iter $route_iterations -verbose 1
 
 write_db $build_dir/route.odb

@@ -74,10 +74,9 @@ set clock_cluster_diameter 40
 # The macros' 50 ps hold is met by clocking them ahead of the registers (ps at SS)
 set macro_clock_buffer {BUFx8_ASAP7_75t_L A Y}
 set macro_clock_lead 60
-set macro_buffer_delay 20
+set macro_buffer_delay 75
 set macro_clock_reach 100
 set macro_clock_wire_cost 0.2
-set macro_clock_rounds 4
 set hold_margin 10
 
 # Routing

@@ -36,7 +36,14 @@ proc arrival {pin} {
   return $value
 }
 
+# Every register and macro clock pin must be reached by some clock
 set failures {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} {
+    lappend failures "no clock reaches [get_full_name $pin]"
+  }
+}
+
 set file [open $report_path w]
 puts $file "Clock insertion delay at $corner, from $database (ps)"
 puts $file ""
