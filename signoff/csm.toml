@@ -190,3 +190,25 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the reset synchronizers, so the pins drive the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bank.acknowledge_reg", "u_register_port.request_reg"]
+reason = "the request and acknowledge levels of the register handshake, each through a two-flop csm_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.read_data[*]_reg"]
+to = ["u_register_port.reg_rdata[*]_reg"]
+reason = "read data is held while acknowledge is high and loaded into reg_rdata only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_data[*]_reg", "u_register_port.request_address[*]_reg", "u_register_port.request_write_reg"]
+reason = "write, address and data are held from before the request rises until it falls, and the clk side uses them only after the synchronized request"
+
+# Result record
+[[allow]]
+what = "constant_output"
+names = ["result_data[15]"]
+reason = "bit 15 of the record's flags is reserved and always 0, as the interface document's flags table gives it"
