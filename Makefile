@@ -17,7 +17,7 @@ RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS
 
-.PHONY: clock-skew port-margin own-checks signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -176,11 +176,16 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 picture: runs/$(DESIGN)_placed.png
+routed-picture: runs/$(DESIGN)_routed.png
 
 runs/$(DESIGN)_placed.png: $(BUILD_DIR)/place.odb scripts/layout_picture.py
 	$(call run,picture,klayout -zz -r scripts/layout_picture.py -rd def_path=$(BUILD_DIR)/place.def \
 	  -rd lef_paths="$(KIT_LEFS)" -rd png_path=$@)
 	@tail -1 $(BUILD_DIR)/picture.log
+
+runs/$(DESIGN)_routed.png: $(BUILD_DIR)/final.gds scripts/routed_picture.py
+	$(call run,routed_picture,klayout -zz -r scripts/routed_picture.py -rd gds_path=$< -rd png_path=$@)
+	@tail -1 $(BUILD_DIR)/routed_picture.log
 
 # Sign-off, each run in a folder of its own
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
@@ -208,7 +213,13 @@ port-margin: $(BUILD_DIR)/final.odb
 	$(ROUTED_CHECK) BUDGETS=base REPORT=$(BUILD_DIR)/port_margin_base.txt $(OPENROAD) scripts/port_margin.tcl
 	$(ROUTED_CHECK) BUDGETS=eco REPORT=$(BUILD_DIR)/port_margin_eco.txt $(OPENROAD) scripts/port_margin.tcl
 
-own-checks: check-utilization check-slvt check-floorplan clock-skew port-margin scan-shift reset-xcheck
+check-floorplan-final: $(BUILD_DIR)/final.odb
+	DATABASE=$< SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+check-slvt-final: $(BUILD_DIR)/final.odb
+	DATABASE=$< $(OPENROAD) scripts/check_slvt.tcl
+
+own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew port-margin scan-shift reset-xcheck
 
 # The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv
 RECORD ?=
