@@ -90,7 +90,7 @@ $(BUILD_DIR)/detail_route.key: $(BUILD_DIR)/global_route.odb FORCE
 $(BUILD_DIR)/route_repair.key: $(BUILD_DIR)/route.odb FORCE
 	$(call key,route_repair threads $(ROUTE_THREADS),$< flow/route_repair.tcl $(ROUTE_COMMON))
 
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/route_repair.odb FORCE
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb FORCE
 	$(call key,final,$< flow/final.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/gds.key: $(BUILD_DIR)/final.odb scripts/stream_gds.sh FORCE

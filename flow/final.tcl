@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist, and extracted timing at both corners
 source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
-read_db $build_dir/route_repair.odb
+read_db $build_dir/route.odb
 
 filler_placement $fill_cells
 global_connect

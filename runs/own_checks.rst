@@ -1,0 +1,50 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input made wrong on purpose, to see it fail. The bad databases
+were written by short OpenROAD sessions from the build's own databases and are not kept. Each check also passed on
+the good database beside it.
+
++----------------------+------------------------------------------+---------------------------------------------------+
+| Check                | Bad input                                | What it printed                                   |
++======================+==========================================+===================================================+
+| check_utilization    | floorplan.odb with one fakeram_256x128   | ``starting utilization 48.48% (plan 52.0% within  |
+|                      | removed                                  | 0.5)``, ``check_utilization: FAIL``, exit 1       |
++----------------------+------------------------------------------+---------------------------------------------------+
+| check_slvt           | place.odb with 20,641 LVT cells swapped  | ``22302 of 51601 cells are SLVT: 43.2% (at most   |
+|                      | to their SLVT twins                      | 32%)``, ``check_slvt: FAIL``, exit 1              |
++----------------------+------------------------------------------+---------------------------------------------------+
+| check_floorplan      | place.odb with one FFT cell moved into   | ``lane_clear FAIL 1 other cells in the lane       |
+|                      | the pass-through lane                    | u_fft/_130_``, ``check_floorplan: FAIL (1         |
+|                      |                                          | items)``                                          |
++----------------------+------------------------------------------+---------------------------------------------------+
+| clock_skew           | cts.odb with the window memory's clock   | ``FAIL no clock reaches                           |
+|                      | pin disconnected                         | u_front_end/window_memory/macro/clk``, exit 1     |
++----------------------+------------------------------------------+---------------------------------------------------+
+| scan-shift           | stitch.v with the SI of flop 400 of      | ``chain 7 clk 735 flops reported, 734 measured:   |
+|                      | chain 7 moved to the QN of flop 398      | FAIL``, ``SCAN SHIFT FAIL: 1 of 16 chains wrong`` |
++----------------------+------------------------------------------+---------------------------------------------------+
+| scan-shift           | stitch.v with the SI of flop 100 of      | ``chain 3 ... 0 measured: FAIL, 201 unknown bits  |
+|                      | chain 3 left on an undriven net          | at scan_out after 735 shifts``                    |
++----------------------+------------------------------------------+---------------------------------------------------+
+| scan-shift           | a chain report with 15 chains            | ``SCAN SHIFT FAIL: ... lists 15 chains, 16        |
+|                      |                                          | expected``                                        |
++----------------------+------------------------------------------+---------------------------------------------------+
+| reset-xcheck         | resets never asserted (RESET_NS=0)       | ``RESET XCHECK FAIL: 3 of 5 control outputs       |
+|                      |                                          | unknown after a 0.0 ns reset``                    |
++----------------------+------------------------------------------+---------------------------------------------------+
+
+The clock-skew run on that database also failed on the register skew (102.8 ps against 60 ps), which the good
+database of the same tree fails as well; that is a real miss and stands in signoff/pending. The scan-shift and
+reset runs were made on the stitched netlist before the clock tree (stitch.v), with the same cells and chains as
+the final netlist's.
+
+Known weaknesses, from running and reading them:
+
+- reset-xcheck holds both resets for 40 ns and releases them together, in one phase of the two clocks. A shorter
+  reset also passes, because in a simulation without delays one sampled edge per domain clears everything, so it
+  does not test the minimum length. It checks for X and Z only, not values.
+- scan-shift shifts runs of equal bits rather than a random pattern, to stay under a minute, and compares each
+  chain's length and parity with the flow's report, not the names of its head and tail.
+- clock_skew judges the register skew over every register, so one late leaf fails it. It does not judge the macros'
+  lead, which it only prints.
