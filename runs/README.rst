@@ -4,7 +4,9 @@ Runs
 This folder keeps the runs of the csm flow that decided something, with a
 short record of each (``NN_name.rst``) and the lane choice (lanes.rst). The
 picture ``csm_placed.png`` shows the latest one-lane placement and is made by
-``make picture`` from ``place.def``.
+``make picture`` from ``place.def``. No run has reached a routed layout yet,
+so there is no routed picture (``make routed-picture`` makes one from the
+final GDS).
 
 .. image:: csm_placed.png
 
@@ -29,7 +31,12 @@ of its own goes into a folder of its own::
 ``make global_place`` stops after global placement. The reports are
 ``global_place_timing.txt`` and ``place_timing.txt``, and ``make ci`` runs the
 whole placement, the checks, the early run and the sign-off checks lock,
-design, bench and mutants.
+design, bench, mutants and coverage. After placement come ``make cts``,
+``stitch``, ``repair``, ``global_route``, ``detail_route``, ``final`` and
+``gds``, each with a ``*_timing.txt`` report, and ``make signoff`` runs the
+project's own checks and the whole sign-off on the final database.
+``make route_repair`` repairs the routed database; it has not run yet and is
+not part of the chain to ``final``.
 
 Table
 -----
@@ -40,30 +47,41 @@ is the worst hold slack of the same report. Overflow is global placement's
 final figure. Area is the design area as the tool gives it, including the
 12,640 um2 of macros, and utilization is ``report_design_area``'s figure after
 placement. Cells are standard cells without taps after placement, and the
-synthesized count for the synthesis runs. No run has been routed yet, so there
-is no DRC count. A dash means the figure was not reported or not kept.
+synthesized count for the synthesis runs. From run 09 on, timing is the
+stage's final report with the clock tree built, setup at SS and hold at SS and
+FF together, and overflow is global route's. No run has finished detailed
+routing, so there is no DRC count. A dash means the figure was not reported or
+not kept.
 
-=== ======================= ======= ========= ===== ======== ===== ======== ====== ===== ===== ================
-Run Stage reached           WNS ps  TNS ps    Hold  Overflow DRC   Area     Cells  Util. Lanes Commit
-=== ======================= ======= ========= ===== ======== ===== ======== ====== ===== ===== ================
-01  synthesis               --      --        --    --       --    22,184   73,099 --    2     6c7c03b
-02  synthesis               --      --        --    --       --    21,895   71,489 --    2     uncommitted
-03  detailed placement,     --      --        --    0.0998   --    --       --     --    2     uncommitted
+=== ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
+Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cells  Util. Lanes Commit
+=== ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
+01  synthesis               --      --        --     --       --    22,184   73,099 --    2     6c7c03b
+02  synthesis               --      --        --     --       --    21,895   71,489 --    2     uncommitted
+03  detailed placement,     --      --        --     0.0998   --    --       --     --    2     uncommitted
     stopped (DPL-0033)
-03  global placement,       --      --        --    --       --    --       --     --    2     uncommitted
+03  global placement,       --      --        --     --       --    --       --     --    2     uncommitted
     stopped at its checks
-04  detailed placement      -316.4  -37,789.0 --    --       --    --       --     --    2     6c7c03b
-05  detailed placement      -165.7  -16,466.4 --    0.0999   --    23,802   78,543 54%   2     uncommitted
-06  global placement,       --      --        --    0.878    --    --       55,648 --    1     uncommitted
+04  detailed placement      -316.4  -37,789.0 --     --       --    --       --     --    2     6c7c03b
+05  detailed placement      -165.7  -16,466.4 --     0.0999   --    23,802   78,543 54%   2     uncommitted
+06  global placement,       --      --        --     0.878    --    --       55,648 --    1     uncommitted
     stopped (GPL-0307)
-06  global placement        -108.5  -5,496.6  --    0.0990   --    --       55,648 --    1     uncommitted
-07  detailed placement      +14.5   0.0       +11.1 0.0999   --    21,002   51,738 53%   1     uncommitted
-08  detailed placement      +29.0   0.0       +11.1 --       --    21,027   51,601 53%   1     b88ac06
-07  detailed placement      +5.6    0.0       +11.2 0.0989   --    22,733   64,737 53%   2     uncommitted
-07  detailed placement      +7.6    0.0       +11.1 0.0992   --    20,996   51,694 53%   1     uncommitted
-07  detailed placement      +24.9   0.0       +11.1 0.0992   --    20,996   51,694 53%   1     uncommitted
-07  detailed placement      +24.1   0.0       +11.2 0.0998   --    21,021   51,539 53%   1     uncommitted
-=== ======================= ======= ========= ===== ======== ===== ======== ====== ===== ===== ================
+06  global placement        -108.5  -5,496.6  --     0.0990   --    --       55,648 --    1     uncommitted
+07  detailed placement      +14.5   0.0       +11.1  0.0999   --    21,002   51,738 53%   1     uncommitted
+08  detailed placement      +29.0   0.0       +11.1  --       --    21,027   51,601 53%   1     b88ac06
+07  detailed placement      +5.6    0.0       +11.2  0.0989   --    22,733   64,737 53%   2     uncommitted
+07  detailed placement      +7.6    0.0       +11.1  0.0992   --    20,996   51,694 53%   1     uncommitted
+07  detailed placement      +24.9   0.0       +11.1  0.0992   --    20,996   51,694 53%   1     uncommitted
+07  detailed placement      +24.1   0.0       +11.2  0.0998   --    21,021   51,539 53%   1     uncommitted
+09  repair after the tree,  +26.9   0.0       -102.5 --       --    --       --     --    1     uncommitted
+    chains before the tree
+09  repair after the tree,  +26.9   0.0       -56.4  --       --    --       --     --    1     uncommitted
+    balanced levels
+09  global route, chains    -24.1   -43.2     -20.5  0 (GR)   --    --       --     --    1     defd979
+    by clock leaf
+10  detailed route,         -20.8   -30.0     -22.2  0 (GR)   --    21,596   --     54%   1     1aea6c9
+    stopped unfinished
+=== ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
 the row gives the same sources synthesized again. Run 04 has no kept key, so
@@ -87,6 +105,9 @@ Record                         Decision
 06_one_lane_divergence.rst     Wider lane ends.
 07_one_lane_placement.rst      The one-lane placement with setup repair.
 08_clean_checkout.rst          The CI run on a clean checkout of b88ac06.
+09_first_clock_tree.rst        Chains after the tree, by clock leaf; macro buffers.
+10_first_route.rst             Detailed route too slow on M2; netlist checks.
+own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
 ============================== =============================================

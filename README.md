@@ -15,9 +15,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Status: not signed off.** The design is built through detailed placement with timing repair. Clock tree,
-routing, GDS and the whole sign-off run have not been made yet, so only the checks listed below have a figure.
-RTL freeze has not been declared.
+**Status: not signed off.** The flow now runs from synthesis to a routed, filled and streamed layout, with scan
+chains, clock trees and repair at SS and FF. The first whole sign-off run on it is recorded in runs/10 and every
+miss stands in signoff/pending. RTL freeze has not been declared.
 
 ## Targets and results
 
