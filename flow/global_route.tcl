@@ -11,7 +11,9 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # A failed route is kept for the congestion picture before the stage stops
 set_thread_count $::env(ROUTE_THREADS)

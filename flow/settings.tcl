@@ -82,7 +82,9 @@ set hold_margin 10
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set route_adjustment 0.25
+# Detailed routing crowds M2, where the cells' pins are reached, so global
+# route leaves more of M2 and M3 free than of the layers above
+set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # Repair at global route keeps less in hand than at placement
 set route_setup_margin 10
 set route_iterations 64

@@ -62,6 +62,16 @@ one. The global route spread its demand evenly with a 0.25 adjustment on every l
 M4's share; the next run moves demand off M2 with a larger adjustment there before it spends another two hours in
 detailed route.
 
+That change was judged at global route, on this run's repaired database, with adjustments of 0.5 on M2, 0.35 on
+M3 and 0.25 above (now the flow's setting). M2's demand fell from 264,285 to 204,577 (42.4% of its smaller
+capacity) and M4's rose from 98,556 to 149,964, with 0.9% more wire (540,778 um), still no overflow, and better
+timing after repair::
+
+    Global route: WNS 10.3 ps, TNS 0.0 ps, hold -16.4 ps
+
+against -20.8 ps and -22.2 ps before. Whether detailed routing now converges is not known yet: that run has not
+been made.
+
 Sign-off checks on the netlist
 ------------------------------
 
@@ -75,6 +85,8 @@ to the routed netlist, apart from placement, which fill will change::
     PASS  structure    7 of 7 items passed, 43 s
     PASS  crossings    7 of 7 items passed, 113 s
     placement, grid, macros and equiv: every item passed (their only failures were the stale pending rows)
+    gatesim: 22 of 23 items passed, 1301 s (every bench run on the synthesized and the global-route netlist,
+             from three random starts and from all ones; the failing item was the stale pending row)
     OPEN  rtl          5 of 6 items passed, 604 s
             fail registers: 469 of 10428 registers' next states differ from the RTL: u_sequencer.fft_in_first,
             u_sequencer.fft_in_valid, u_sequencer.read_valid, u_sequencer.source_column, u_sequencer.source_row and 464 more
@@ -84,7 +96,11 @@ to the routed netlist, apart from placement, which fill will change::
 The rtl check's points file holds 1,889 unmatched registers, 107 undecided and 5 that differ, all five in the
 sequencer. The unmatched ones are the FFT's delay-line taps, which synthesis turns from an array of words into one
 flat register and renames. The five differing sequencer registers are not analysed yet, so they count as a real
-difference until shown otherwise, even though the bench passes on the netlist (gatesim, below).
+difference until shown otherwise, even though every bench run passes on the netlist (gatesim above). All five are
+loaded from ``slot_kind``, which follows ``plan``, and synthesis extracted ``plan`` as a state machine and recoded it
+(``Extracting FSM `\plan' from module `\csm_sequencer...'`` in synth.log), so a start state that the recoded
+machine cannot hold is a likely cause. That is a guess that no run has tested yet; synthesis without state-machine
+recoding would test it.
 
 Not run: power, ir, drc, lvs, routing, antenna, corners, parasitics, slack, clocks and electrical need the routed
 database; the own clock-skew and port-margin checks need it too. Static IR drop (review finding R15) and the ECO

@@ -23,21 +23,25 @@ miss stands in signoff/pending. RTL freeze has not been declared.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | setup WNS +29.0 ps, TNS 0 at detailed placement, ideal clock | runs/08 (clean checkout of b88ac06) |
-| Placed setup WNS, trial netlist | no worse than -44 ps | +29.0 ps | runs/08 |
-| Hold (8 ps uncertainty) at SS and FF | >= 0 | +11.1 ps at SS, ideal clock; FF not run | runs/08 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | setup WNS -20.8 ps, TNS -30.0 ps at global route with the clock tree (two endpoints of the peak unit's window read); +29.0 ps at detailed placement with an ideal clock | runs/10, runs/08 |
+| Hold (8 ps uncertainty) at SS and FF | >= 0 | -22.2 ps at global route (peak window store behind clock gates); 3,488 hold buffers after the tree and at global route | runs/10 |
 | Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | `signoff run --only bench`, workload run |
 | Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same run |
 | FFT samples per cycle | 1 to 2, nearest 50,000 cells | 1 (54,894 cells at one lane against 71,489 at two) | runs/lanes.rst |
-| Cells (ceiling) | 100,000 | 52,327 synthesized, 51,601 placed | runs/08 |
+| Cells (ceiling) | 100,000 | 52,327 synthesized; 48,292 counted by the size check at global route | runs/08, runs/10 |
 | Starting utilization | 52% | 52.00% (`make check-utilization`) | runs/08 |
 | Outline | about 2.1:1, long east to west | 289.7 x 138.0 um core (2.10:1) | runs/08 |
-| SLVT share | <= 32% of cells | 3.2% (`make check-slvt`) | runs/08 |
-| Signals on M1 to M7, power on M8 and M9 | | set in the flow and held by `make check-floorplan`; nothing routed yet | |
-| Static IR drop per rail | <= 3% | not measured (no routed database) | |
+| SLVT share | <= 32% of cells | 3.2% at placement (`make check-slvt`) | runs/08 |
+| Full scan, 16 chains | every flop but the synchronizers | 15 chains of 735 or 736 clk flops and one of 120 reg_clk flops; `make scan-shift` passes on the stitched netlist | runs/own_checks.rst |
+| Clock skew over all sinks (own target) | 60 ps at SS | 102.8 ps on the tree before repair (placement estimate) | runs/own_checks.rst |
+| Signals on M1 to M7, power on M8 and M9 | | set in the flow and held by `make check-floorplan`; not yet judged on a routed layout | |
+| Static IR drop per rail | <= 3% | not measured: detailed route did not finish | runs/10 |
+| Base slack on frame inputs and pass-through outputs; ECO budgets | >= 130 ps and >= 120 ps at 355 ps | not measured: needs the routed database | runs/10 |
 | Port budgets, derates, drivers and loads | the specification's limits | `signoff run --early` on the placed database: PARTIAL, nothing failed | CI |
 | Bench on the RTL | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control | PASS; 5 survivors still to answer with better tests (listed in runs/mutants.rst) | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | `signoff run --only coverage` (in CI) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; 2 survivors analysed in runs/mutants.rst | `signoff run --only mutants` |
+| Equivalence, crossings, structure | | equiv, crossings and structure pass on the global-route netlist; rtl is open (469 registers unmatched or differing) | runs/10 |
 | Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps | not started | |
 
 ## Building and testing
@@ -53,9 +57,19 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the flow from synthesis to detailed placement (stopping on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply pin), the own checks of the floorplan, utilization and
 SLVT share, `signoff run signoff/csm.toml --early` on the placed database, and
-`signoff run signoff/csm.toml --only lock,design,bench,mutants`. A clean checkout took 15 minutes on 4 to 8 threads (runs/08).
+`signoff run signoff/csm.toml --only lock,design,bench,mutants,coverage`. A clean checkout took 15 minutes on 4 to
+8 threads (runs/08), and 25 minutes with coverage on a loaded machine.
 
-Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `checks`, `picture`, and the
+`make signoff` builds the rest of the flow to GDS (`cts`, `stitch`, `repair`, `global_route`, `detail_route`,
+`final`, `gds`) and then runs both the project's own checks (`make own-checks`: utilization, SLVT share and floorplan
+of the final database, `clock-skew`, `port-margin`, `scan-shift` and `reset-xcheck`) and the whole
+`signoff run signoff/csm.toml`; `RECORD=--record` renews runs/signoff.csv. It takes several hours, and the first
+attempt did not get through detailed routing (runs/10). The own checks cover only what the command does not
+measure, and each was seen to fail on a bad input (runs/own_checks.rst). Detailed routing of this block takes about
+24 GB, so only one routed run fits on the machine at a time.
+
+Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `checks`, `picture`,
+`routed-picture`, `route_repair` (repair on the routed database; written but not yet run), and the
 unit benches `make unit-fft`, `unit-datapath`, `unit-backend`, `unit-control`. The reference model and the test
 cases: `python3 model/test_model.py` and `python3 model/make_cases.py` (which rewrites tests/cases/).
 Make a build folder a link to a folder outside the checkout (`ln -s /var/cache/csm/build build`) so that a run
@@ -63,6 +77,7 @@ starts empty.
 
 ## Open
 
-Every check that fails or has not run is listed in signoff/pending with its reason. The next work is the scan
-stitching, clock tree, routing and the first whole sign-off run, then coverage to 90% and RTL freeze, then the
-top-level I/O revision.
+Every check that fails or has not run is listed in signoff/pending with its figure and reason. Next come a global
+route that keeps demand off M2, so that detailed routing converges, the repair of the last setup and hold misses on
+the routed database, the first whole sign-off run with IR drop and the ECO-budget timing of the base, the analysis of
+the rtl check's differing sequencer registers, and RTL freeze. The top-level I/O revision follows.
