@@ -97,10 +97,10 @@ The rtl check's points file holds 1,889 unmatched registers, 107 undecided and 5
 sequencer. The unmatched ones are the FFT's delay-line taps, which synthesis turns from an array of words into one
 flat register and renames. The five differing sequencer registers are not analysed yet, so they count as a real
 difference until shown otherwise, even though every bench run passes on the netlist (gatesim above). All five are
-loaded from ``slot_kind``, which follows ``plan``, and synthesis extracted ``plan`` as a state machine and recoded it
-(``Extracting FSM `\plan' from module `\csm_sequencer...'`` in synth.log), so a start state that the recoded
-machine cannot hold is a likely cause. That is a guess that no run has tested yet; synthesis without state-machine
-recoding would test it.
+loaded from ``slot_kind``, which follows ``plan``, and synthesis had extracted ``plan`` as a state machine and
+recoded it. A scratch synthesis with ``synth -nofsm`` (not committed), linked as the final netlist and checked with
+``--only rtl``, gave the same five differing registers (and 102 undecided), so the recoding is not the cause. The
+cause is still open.
 
 Not run: power, ir, drc, lvs, routing, antenna, corners, parasitics, slack, clocks and electrical need the routed
 database; the own clock-skew and port-margin checks need it too. Static IR drop (review finding R15) and the ECO
