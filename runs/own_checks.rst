@@ -39,6 +39,9 @@ database of the same tree fails as well; that is a real miss and stands in signo
 reset runs were made on the stitched netlist before the clock tree (stitch.v), with the same cells and chains as
 the final netlist's.
 
+port_margin (scripts/port_margin.tcl) has not run at all yet, on a good or a bad input, because it needs the routed
+database and its extracted parasitics.
+
 Known weaknesses, from running and reading them:
 
 - reset-xcheck holds both resets for 40 ns and releases them together, in one phase of the two clocks. A shorter

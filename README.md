@@ -65,7 +65,7 @@ SLVT share, `signoff run signoff/csm.toml --early` on the placed database, and
 of the final database, `clock-skew`, `port-margin`, `scan-shift` and `reset-xcheck`) and the whole
 `signoff run signoff/csm.toml`; `RECORD=--record` renews runs/signoff.csv. It takes several hours, and the first
 attempt did not get through detailed routing (runs/10). The own checks cover only what the command does not
-measure, and each was seen to fail on a bad input (runs/own_checks.rst). Detailed routing of this block takes about
+measure, and each but `port-margin`, which has not run yet, was seen to fail on a bad input (runs/own_checks.rst). Detailed routing of this block takes about
 24 GB, so only one routed run fits on the machine at a time.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `checks`, `picture`,
