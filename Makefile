@@ -10,12 +10,14 @@ LIB_DIR := $(BUILD)/lib
 THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
+# Detailed routing alone: it is most of the run and little else runs beside it.
+DETAIL_ROUTE_THREADS ?= 12
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS
+export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS DETAIL_ROUTE_THREADS
 
 .PHONY: views views-eco eco eco-change-count check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
@@ -103,7 +105,7 @@ $(BUILD_DIR)/global_route.key: $(BUILD_DIR)/repair.odb FORCE
 	$(call key,global_route threads $(ROUTE_THREADS),$< flow/global_route.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/detail_route.key: $(BUILD_DIR)/global_route.odb FORCE
-	$(call key,detail_route threads $(ROUTE_THREADS),$< flow/detail_route.tcl $(ROUTE_COMMON))
+	$(call key,detail_route threads $(DETAIL_ROUTE_THREADS),$< flow/detail_route.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/route_repair.key: $(BUILD_DIR)/route.odb FORCE
 	$(call key,route_repair threads $(ROUTE_THREADS),$< flow/route_repair.tcl $(ROUTE_COMMON))
