@@ -60,12 +60,10 @@ proc adopt_lane_cells {} {
 }
 
 # Legalise the repair's cells with the clock buffers and gates held where the
-# tree put them, all but those listed in free. Flops stay free, because a
-# resized one may need to move.
-proc legalize_around_clock_tree {{free {}}} {
+# tree put them. Flops stay free, because a resized one may need to move.
+proc legalize_around_clock_tree {} {
   set held_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $free $inst] >= 0} continue
     if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
       $inst setPlacementStatus FIRM
       lappend held_cells $inst

@@ -98,11 +98,6 @@ set macro_buffer_delay 63
 set macro_feed_wire_delay 0.5
 set macro_clock_reach 150
 set macro_clock_wire_cost 0.2
-# Register groups that start more than the window ahead of the latest
-# register get a buffer in front of their gate or leaf buffer, one a pass (ps at SS)
-set clock_trim_buffer {BUFx4_ASAP7_75t_L A Y}
-set clock_trim_window 40
-set clock_trim_passes 4
 set hold_margin 10
 
 # Routing
