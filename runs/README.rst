@@ -5,7 +5,7 @@ This folder keeps the runs of the csm flow that decided something, with a
 short record of each (``NN_name.rst``) and the lane choice (lanes.rst). The
 picture ``csm_placed.png`` shows the latest one-lane placement and is made by
 ``make picture`` from ``place.def``, and ``csm_routed.png`` the routed layout
-of run 13, made by ``make routed-picture`` from the final GDS.
+of run 22, made by ``make routed-picture`` from the final GDS.
 
 .. image:: csm_placed.png
 
@@ -95,6 +95,10 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     stripes and new tree
 20  global route, one-hot   +8.0    0.0       +2.7   0 (GR)   --    21,469   --     54%   1     984b35f
     read selects
+22  global route, trim,     -60.1   -121.8    -195.9 0 (GR)   --    --       --     --    1     2713ba1
+    stopped in hold repair
+22  GDS of run 20's global  +32.5   0.0       +3.4   0 (GR)   0     21,469   54,463 54%   1     7336c83
+    route, whole sign-off
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -126,6 +130,12 @@ Record                         Decision
 13_first_routed.rst            First routed layout and whole sign-off run.
 15_closure_trials.rst          Grid, tree, shift and ECO fixes tried before routing.
 16_landed_global_route.rst     The landed flow to global route, to be routed next.
+14_review_tests.rst            Review findings shown failing on broken copies.
+17_ground_stripes.rst          A second VSS stripe on M8 in each mesh gap.
+18_peak_read_trials.rst        Address copies for the peak read, runs 18 and 19.
+20_one_hot_read.rst            One-hot read selects, routed to six violations.
+21_clock_trim.rst              Trim buffers for the early register groups.
+22_trim_detour.rst             Detoured gated trunks; the first closed route.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
