@@ -75,10 +75,21 @@ Overflow                                0                 0                 0
 
 Taking the rule off the clock nets before global route keeps the trim and
 ends at WNS +8.0 ps and hold +5.1 ps, against run 20's +8.0 and +2.7 ps. The
-cleaner form is ``clock_tree_synthesis -apply_ndr none``, which reruns the
-tree stage and has not been tried. Neither has been routed in detail, so the
-effect of default spacing on the tree's root nets on DRC and on clock
-crosstalk is not known. This is the first change for the next run.
+cleaner form builds the tree with ``clock_tree_synthesis -apply_ndr none``. We
+ran that with the trim from run 22's placement through global route in a
+scratch build (flow of 2713ba1 with that one flag), while the detailed route
+below went on::
+
+    Repair: WNS 28.5 ps, TNS 0.0 ps, hold 6.4 ps
+    [INFO RSZ-0046] Found 220 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 240 hold buffers.
+    Global route: WNS 8.0 ps, TNS 0.0 ps, hold 5.1 ps
+
+``scripts/clock_skew.tcl`` read 38.8 ps of register skew on its global route
+database (SS, placement estimate, registers 298.4 to 337.2 ps). It has not
+been routed in detail, so the effect of default spacing on the tree's trunks
+on DRC and on clock crosstalk is not known. It is the first change for the
+next run.
 
 Detailed route
 --------------
