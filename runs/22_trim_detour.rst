@@ -113,6 +113,11 @@ session closed. A guide-tile worker spans the guides of the nets at its
 markers, so a net with guides across the die, such as a detoured clock trunk,
 makes one large worker. That is a guess that fits the log and was not checked.
 
+The route was started with ``-drc_report_iter_step 1`` (9491201) so that each
+iteration would leave its markers, but no such report appeared in the build
+folder during the run. The final route_drc.rpt is empty, as the router ended
+with no violation.
+
 Final database and sign-off
 ---------------------------
 
