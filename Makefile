@@ -96,7 +96,7 @@ $(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.odb FORCE
 	$(call key,cts,$< flow/cts.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/stitch.key: $(BUILD_DIR)/cts.odb FORCE
-	$(call key,stitch,$< flow/stitch.tcl $(FLOW_COMMON))
+	$(call key,stitch,$< flow/stitch.tcl flow/lane.tcl $(FLOW_COMMON))
 
 $(BUILD_DIR)/repair.key: $(BUILD_DIR)/stitch.odb FORCE
 	$(call key,repair,$< flow/repair.tcl $(ROUTE_COMMON))

@@ -641,6 +641,16 @@ clusters of at most 20 within 25 um, and the clock gates swapped to ICGx4 and cl
 flow estimates clock wires on M5, whose resistance is 19 ohm/um, because the platform's default of 51 ohm/um made the
 tree much too slow.
 
+The builder's own latency balancing leaves some groups of registers early, so the flow then trims the early side.
+Every group of registers below one gate or one leaf buffer whose earliest register is more than 40 ps ahead of the
+latest register gets a BUFx4 in front of its gate or leaf buffer, in up to four passes. A buffer that would make its
+group later than the latest register is taken out again.
+
+The tree is built without the builder's default non-default rule (double spacing on every tree net). With that rule
+the global router counted each trunk as two tracks, the gated trunks of the window store met in the 14 um channel
+between the third bank pair, and one trunk was sent round the east bank to the north edge (380 um against a pin
+half-perimeter of 69 um, 266.5 ps at SS; runs/22).
+
 The macros are kept off the builder's tree. Their clock pins are taken off the net before the tree is built, and each
 macro then gets a BUFx8 of its own beside its clock pin. The buffer is fed from the tree net within 100 um whose
 arrival at SS comes closest to the register mean less 60 ps of lead and less 75 ps for the buffer with its long input

@@ -41,7 +41,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
-  -repair_clock_nets
+  -repair_clock_nets -apply_ndr none
 
 # Each macro gets a BUFx8 of its own beside its clock pin, fed through a
 # second BUFx8 placed on a tree buffer within reach, so the long wire hangs on
@@ -114,6 +114,156 @@ foreach iterm $macro_clock_pins {
   lappend macro_buffers [list $feed $iterm]
   incr index
 }
+global_connect
+detailed_placement
+
+# The builder's latency balancing works in whole buffers on an estimate made
+# before the macro feeds and legalisation, and it hangs a register that sits
+# alone among gated flops straight on a branch buffer. Both leave groups of
+# registers well ahead of the rest. A group whose earliest register is more
+# than clock_trim_window ahead of the latest register gets a buffer in front
+# of its gate or leaf buffer, a pass at a time, and is legalised with the
+# rest of the tree held. The buffer is taken out again where it makes the
+# group later than the latest register was, so the late side never moves.
+proc register_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set gate_of {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+    set leaf_net [$iterm getNet]
+
+    # Nearest clock gate above, remembered by net
+    set net $leaf_net
+    set seen {}
+    set gate ""
+    while {$net ne "NULL"} {
+      if {[dict exists $gate_of $net]} {
+        set gate [dict get $gate_of $net]
+        break
+      }
+      lappend seen $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    foreach net $seen {
+      dict set gate_of $net $gate
+    }
+
+    if {$gate ne ""} {
+      set key [list before $gate]
+    } else {
+      set driver [[$leaf_net getFirstOutput] getInst]
+      set only_registers 1
+      foreach load [$leaf_net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        set register [expr {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[$load_inst getMaster] getName]]}]
+        if {!$register && ![string match clkload* [$load_inst getName]]} {
+          set only_registers 0
+          break
+        }
+      }
+      if {$only_registers} {
+        set key [list before $driver]
+      } else {
+        set key [list behind $leaf_net]
+      }
+    }
+    dict lappend groups $key [list $iterm $pin [get_property $pin arrival_max_rise]]
+  }
+  return $groups
+}
+
+proc latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+lassign $clock_trim_buffer trim_name trim_input trim_output
+set trim_master [[ord::get_db] findMaster $trim_name]
+set trim_index 0
+estimate_parasitics -placement
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+set ceiling [latest $register_pins]
+set floor [expr {$ceiling - $clock_trim_window}]
+set refused {}
+for {set pass 1} {$pass <= $clock_trim_passes} {incr pass} {
+  set trials {}
+  dict for {key entries} [register_groups] {
+    set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
+    if {$earliest >= $floor || [dict exists $refused $key]} continue
+
+    set buffer [odb::dbInst_create $block $trim_master "clkbuf_trim_$trim_index"]
+    set net [odb::dbNet_create $block "clk_trim_$trim_index"]
+    $net setSigType CLOCK
+    lassign $key where target
+    if {$where eq "before"} {
+      set input [$target findITerm [expr {[string match ICG* [[$target getMaster] getName]] ? "CLK" : "A"}]]
+      set moved [list $input]
+      set source [$input getNet]
+      lassign [$target getLocation] x y
+    } else {
+      set moved [lmap entry $entries {lindex $entry 0}]
+      set source $target
+      set x 0
+      set y 0
+      foreach iterm $moved {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $moved]}]
+        set y [expr {$y + $pin_y / [llength $moved]}]
+      }
+    }
+    [$buffer findITerm $trim_input] connect $source
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm $trim_output] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend trials [list $key $buffer $net $source $moved [lmap entry $entries {lindex $entry 1}]]
+    incr trim_index
+  }
+  legalize_around_clock_tree [lmap trial $trials {lindex $trial 1}]
+
+  estimate_parasitics -placement
+  set undone 0
+  foreach trial $trials {
+    lassign $trial key buffer net source moved pins
+    if {[latest $pins] > $ceiling} {
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      dict set refused $key 1
+      incr undone
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  set times [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+  puts [format "Clock trim: pass %d, %d groups delayed, %d of them taken back, registers %.1f to %.1f ps" \
+    $pass [expr {[llength $trials] - $undone}] $undone [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  if {[llength $trials] == $undone} break
+}
 
 estimate_parasitics -placement
 set mean [register_mean]
@@ -124,8 +274,6 @@ foreach entry $macro_buffers {
   set lead [expr {$mean - [get_property [get_pins $macro/clk] arrival_max_rise]}]
   puts [format "Macro clock: %s fed from %s, lead %.1f ps over the register mean" $macro $tree_net $lead]
 }
-global_connect
-detailed_placement
 check_placement -verbose
 
 set ::clock_tree_built 1

@@ -32,7 +32,7 @@ tee -quiet -append -file $report {report_tns}
 tee -quiet -append -file $report {report_worst_slack -min}
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
 set mode_ports [get_ports scan_en]
 unset_case_analysis $mode_ports
@@ -50,7 +50,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 # Slew on the rerouted nets, in a second incremental round
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_again
+repair_design_again -slew_margin $route_slew_margin
 legalize_around_clock_tree
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_slew.rpt

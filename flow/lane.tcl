@@ -60,10 +60,12 @@ proc adopt_lane_cells {} {
 }
 
 # Legalise the repair's cells with the clock buffers and gates held where the
-# tree put them. Flops stay free, because a resized one may need to move.
-proc legalize_around_clock_tree {} {
+# tree put them, all but those listed in free. Flops stay free, because a
+# resized one may need to move.
+proc legalize_around_clock_tree {{free {}}} {
   set held_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $free $inst] >= 0} continue
     if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
       $inst setPlacementStatus FIRM
       lappend held_cells $inst
@@ -78,7 +80,7 @@ proc legalize_around_clock_tree {} {
 # Hold repair fills the lane's entry stage with buffers, and legalising them
 # moves the entry flops, whose QN wires run 100 um and more along the lane.
 # Their slew is checked again once every cell has its final place.
-proc repair_design_again {} {
-  repair_design
+proc repair_design_again {args} {
+  repair_design {*}$args
   adopt_lane_cells
 }

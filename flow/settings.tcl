@@ -98,6 +98,11 @@ set macro_buffer_delay 63
 set macro_feed_wire_delay 0.5
 set macro_clock_reach 150
 set macro_clock_wire_cost 0.2
+# Register groups that start more than the window ahead of the latest
+# register get a buffer in front of their gate or leaf buffer, one a pass (ps at SS)
+set clock_trim_buffer {BUFx4_ASAP7_75t_L A Y}
+set clock_trim_window 40
+set clock_trim_passes 4
 set hold_margin 10
 
 # Routing
@@ -108,6 +113,10 @@ set clock_layers {M4 M7}
 set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # Repair at global route keeps less in hand than at placement
 set route_setup_margin 10
+# Extracted slew came out up to 7% over the global route estimate on long lane
+# and transpose nets (342.6 ps against the 320 ps limit at SS, runs/22), so
+# repair at global route aims 15% below the limit
+set route_slew_margin 15
 set route_iterations 64
 
 # Fill

@@ -1,5 +1,6 @@
 # Scan chain stitching by location and clock leaf
 source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir lane.tcl]
 read_db $build_dir/cts.odb
 
 set block [ord::get_db_block]
@@ -113,12 +114,30 @@ lappend chains [column_order $register_flops]
 # head takes scan_in, and the tail drives the scan_out port buffer in place of
 # the tie cell that the RTL's constant left there.
 lassign $buffer_cell buffer_name buffer_input buffer_output
+set buffer_master [$db findMaster $buffer_name]
+set core [$block getCoreArea]
 set report [open $build_dir/scan_chains.txt w]
 puts $report "chain flops head tail"
 set chain 0
+set port_buffers {}
 foreach members $chains {
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+
+  # scan_in had no load when the ports were buffered at global placement, so
+  # its port buffer comes now, in the core next to the pin (run 22 left
+  # scan_in[10] straight on its head flop)
+  set port_net [$in_bterm getNet]
+  set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$port_buffer findITerm $buffer_input] connect $port_net
+  [$port_buffer findITerm $buffer_output] connect $in_net
+  set pin_box [$in_bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+  lappend port_buffers $port_buffer
 
   set previous $in_net
   foreach inst $members {
@@ -157,6 +176,18 @@ foreach members $chains {
   incr chain
 }
 close $report
+
+# The port buffers are legalised with the tree held where it was built
+global_connect
+legalize_around_clock_tree
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    set loads [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {$loads ne [list $buffer_name]} {
+      error "[$bterm getName] drives $loads, not one port buffer"
+    }
+  }
+}
 
 # Nothing may be left on its own output after stitching
 foreach inst [$block getInsts] {
