@@ -303,7 +303,7 @@ eco-port-margin: $(ECO_DIR)/final.odb
 	DATABASE=$< SPEF=$(ECO_DIR)/final.spef SDC=eco/func.sdc BUDGETS=eco REPORT=$(ECO_DIR)/port_margin_eco.txt \
 	  $(OPENROAD) scripts/port_margin.tcl
 
-own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew port-margin scan-shift reset-xcheck \
+own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew port-margin scan-shift reset-xcheck prove-mutant29 \
   eco-change-count check-floorplan-eco eco-port-margin
 
 # The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv
@@ -414,4 +414,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # Unit benches
--include $(wildcard tb/unit/*.mk) $(wildcard tb/gate/*.mk)
+-include $(wildcard tb/unit/*.mk) $(wildcard tb/gate/*.mk) $(wildcard tb/formal/*.mk)

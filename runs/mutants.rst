@@ -93,18 +93,79 @@ mutants.csv gives mutant 10 as caught by ``test=reset_register,seed=6``.
 Mutant 29 at one lane
 ---------------------
 
-Mutant 29 is still a survivor, and we could not find a legal stimulus that kills it. At one lane the sequencer
-raises ``row_lookahead`` only at slot position 62, so ``start_next`` can be 1 only at position 63, and a row issues
-only at position 0. Working through both cases (the slot before was a row being read, or it was not) shows that
-``frame_ready`` is already 1 at position 63 whenever ``row_lookahead`` was 1 at position 62. The true term then
-raises ``demand <= supply`` by one where the demand is already two above the supply, so ``frame_ready`` is the same
-either way. The one exception is ``port_block`` at position 62 without a reset after it. With ``test_mode`` at 0 the
-core reset always follows its warning by one cycle and clears the difference.
+The mutants check still lists mutant 29 as a survivor, but at one lane it is now proved equivalent to the RTL in
+normal operation, so no legal stimulus can kill it. At one lane the sequencer raises ``row_lookahead`` only at slot
+position 62, so ``start_next`` can be 1 only at position 63, and a row issues only at position 0. Working through
+both cases (the slot before was a row being read, or it was not) shows that ``frame_ready`` is already 1 at position
+63 whenever ``row_lookahead`` was 1 at position 62. The true term then raises ``demand <= supply`` by one where the
+demand is already two above the supply, so ``frame_ready`` is the same either way. The one exception is
+``port_block`` at position 62 without a reset after it. With ``test_mode`` at 0 the core reset always follows its
+warning by one cycle and clears the difference.
 
-We checked this with a miter in /var/cache/csm/h_tb/prove29: the true and the mutated frame input side by side, behind
-the real sequencer and reset synchronizer at one lane, from a zero start, with every other input free. When
-``port_block`` is made a free input, the bounded check finds a difference at step 67 (``sby -f prove.sby loose``, 3
-min), so the miter can fail. The unbounded proof with ``abc pdr`` and the reset as built was stopped unfinished
-after about 3 minutes to stay within the thread budget. The argument above is therefore shown by hand only.
-Toggling ``test_mode`` in normal operation would also expose the mutant, but the integration document forbids that,
-and we did not write a test on it. The term would be needed in a two-lane build, which the bench cannot build.
+The proof is in tb/formal and runs with ``make prove-mutant29`` (one to three minutes on two threads, work folders
+in ``$(BUILD)/formal/mutant29``). The miter, csm_mutant29_miter.sv, places the true frame input and the mutant side by
+side at one lane, behind the real sequencer and core reset synchronizer. ``scan_en`` and ``test_mode`` are tied to 0
+as doc/integration.rst requires, and every other input is free. The assertion ``same_ready`` compares the two
+``frame_ready`` outputs from the second cycle after the first core reset. Both copies see the same inputs and
+``frame_ready`` is the only output that the term reaches, so while it agrees every register of the two copies agrees
+and nothing else in the block can tell them apart. The make rule builds the mutant from rtl/csm_frame_input.sv with
+sed whenever the RTL changes, and it stops if the edit no longer touches exactly the module line and the
+``start_next`` line, so the mutant cannot drift from the RTL.
+
+The four tasks of tb/formal/mutant29.sby on the RTL of commit 1f70984 (times with two tasks at a time on the shared
+machine):
+
++----------+----------------------------------------------+----------------------+------------------------------+------+
+| Task     | Setting                                      | Engine               | Result                       | Time |
++==========+==============================================+======================+==============================+======+
+| prove    | flops start at 0, which holds the core reset | abc pdr              | PASS, converged, with both   | 17 s |
+|          | asserted                                     |                      | copies' ``overflow`` too     |      |
++----------+----------------------------------------------+----------------------+------------------------------+------+
+| anystart | every flop starts free, ``same_ready`` alone | abc pdr              | PASS, converged              | 52 s |
++----------+----------------------------------------------+----------------------+------------------------------+------+
+| cover    | ``start_next`` 1 and ``next_read`` 0 in the  | smtbmc yices, 80     | reached at step 66           | 10 s |
+|          | true copy, outside reset (``planned_row``)   | steps                |                              |      |
++----------+----------------------------------------------+----------------------+------------------------------+------+
+| loose    | ``test_mode`` free, expected to fail         | abc pdr              | ``same_ready`` fails at step | 18 s |
+|          |                                              |                      | 67                           |      |
++----------+----------------------------------------------+----------------------+------------------------------+------+
+
+::
+
+    SBY  6:37:24 [.../mutant29_prove] engine_0: Proved output 0 in frame 2 (converged).
+    SBY  6:37:24 [.../mutant29_prove] DONE (PASS, rc=0)
+    SBY  6:38:00 [.../mutant29_anystart] DONE (PASS, rc=0)
+    SBY  6:37:17 [.../mutant29_cover] summary:   reached cover statement csm_mutant29_miter.planned_row at csm_mutant29_miter.sv:151.7-151.68 step 66
+    SBY  6:37:26 [.../mutant29_loose] summary:   failed assertion csm_mutant29_miter.same_ready at csm_mutant29_miter.sv:144.7-144.56 step 67
+    SBY  6:37:26 [.../mutant29_loose] DONE (FAIL, rc=0)
+
+The whole target took 53 s. In a second run it took 2 min 23 s, of which anystart alone took 141 s, because pdr's
+time varies with the load on the machine.
+
+The cover shows that the proof is not vacuous. Its trace reaches position 63 with 31 beats in the buffer and one
+being accepted, so the mutant's supply is one short of the true one, and ``frame_ready`` is already 1 there, as the
+argument above expects. The loose task shows that the miter can fail. Its trace has the core warning at position 62,
+then ``test_mode`` at 1 with ``rst_n`` high, which keeps the core reset off, and at position 0 the true
+``frame_ready`` is 1 and the mutant's is 0. This is the illegal stimulus that the integration document rules out.
+
+The target was also seen to fail on bad inputs, on scratch copies of the sources:
+
++-----------------------------------------------------------+--------------------------------------------------+
+| Input                                                     | Outcome                                          |
++===========================================================+==================================================+
+| ``start_later`` stuck at 0 in place of ``start_next``     | prove and anystart FAIL (``same_ready`` at steps |
+|                                                           | 66 and 64), make exits 2                         |
++-----------------------------------------------------------+--------------------------------------------------+
+| the true RTL in place of the mutant                       | loose passes, which it must not, sby exits 1     |
++-----------------------------------------------------------+--------------------------------------------------+
+| the ``start_next`` line reformatted so that sed misses it | the rule stops before sby runs, make exits 2     |
++-----------------------------------------------------------+--------------------------------------------------+
+
+The earlier unbounded attempt did not need a stronger formulation, only time. Its log ends 4 s after the start, when
+it was stopped. Run to the end with the sequencer's own assertions included, the same model passes, but the
+run took 4 min once and 30 min once on the loaded machine, nearly all of it on ``row_order``, while ``same_ready``
+was proved within 33 s both times. The sequencer's assertions are not in question here, so the prove task leaves them
+out.
+
+The proof covers the built configuration of one lane only. At two lanes ``start_next`` also feeds ``read_later``, and
+neither the bench nor this miter builds that configuration.

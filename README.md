@@ -51,7 +51,7 @@ report, a review or a failing test, given in its commit message.
 | Port budgets, derates, drivers and loads | the specification's limits | `signoff run --early` on the placed database: PARTIAL, nothing failed | CI |
 | Bench on the RTL and netlists | every run passes | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the routed netlist | runs/22 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run --only coverage` (in CI), runs/11 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; survivor 29 analysed in runs/mutants.rst | runs/22 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; survivor 29 proved equivalent at one lane in normal operation (`make prove-mutant29`) | runs/22, runs/mutants.rst |
 | Equivalence, crossings, structure, LVS | | equiv, rtl, crossings, structure and lvs pass on the routed netlist | runs/22 |
 | Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | on run 22's base through the revision's global route: 258 exit pins at x 274.572 to 290.832 um, 772 of 54,473 cells moved (1.42%, the edit's own count), 1,051 nets routed again; its detailed route was at iteration 1 (1,658 violations after iteration 0) when the session closed, so it is neither built nor judged | runs/22 |
 
@@ -75,7 +75,7 @@ machine.
 `make signoff` builds the rest of the flow to GDS (`cts`, `stitch`, `repair`, `global_route`, `detail_route`,
 `final`, `gds`), then the top-level revision (`make eco`, into build/csm_eco), and runs the project's own checks
 (`make own-checks`: utilization, SLVT share and floorplan of the final database, `clock-skew`, `port-margin`,
-`scan-shift`, `reset-xcheck`, and for the revision `eco-change-count`, `check-floorplan-eco` and `eco-port-margin`),
+`scan-shift`, `reset-xcheck`, `prove-mutant29`, and for the revision `eco-change-count`, `check-floorplan-eco` and `eco-port-margin`),
 the whole `signoff run signoff/csm.toml` and `signoff run signoff/csm_eco.toml`; `RECORD=--record` renews
 runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
 without access) has its nets' wires destroyed before the next; on run 22's base its first attempt had not ended
