@@ -19,7 +19,7 @@ RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS DETAIL_ROUTE_THREADS
 
-.PHONY: views views-eco eco eco-change-count check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: views views-eco eco eco-change-count eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -108,9 +108,10 @@ $(BUILD_DIR)/detail_route.key: $(BUILD_DIR)/global_route.odb FORCE
 	$(call key,detail_route threads $(DETAIL_ROUTE_THREADS),$< flow/detail_route.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/route_repair.key: $(BUILD_DIR)/route.odb FORCE
-	$(call key,route_repair threads $(ROUTE_THREADS),$< flow/route_repair.tcl $(ROUTE_COMMON))
+	$(call key,route_repair threads $(ROUTE_THREADS),$< flow/route_extract.tcl flow/route_repair.tcl \
+	  flow/route_repair_detail.tcl $(ROUTE_COMMON))
 
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/route_repair.odb FORCE
 	$(call key,final,$< flow/final.tcl $(ROUTE_COMMON))
 
 $(BUILD_DIR)/gds.key: $(BUILD_DIR)/final.odb scripts/stream_gds.sh FORCE
@@ -169,8 +170,11 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key | $(LIBERTY)
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/detail_route.key | $(LIBERTY)
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+# Extraction, repair and detailed route each in a session of their own
 $(BUILD_DIR)/route_repair.odb: $(BUILD_DIR)/route_repair.key | $(LIBERTY)
+	$(call run,route_extract,$(OPENROAD) flow/route_extract.tcl)
 	$(call run,route_repair,$(OPENROAD) flow/route_repair.tcl)
+	$(call run,route_repair_detail,$(OPENROAD) flow/route_repair_detail.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key | $(LIBERTY)
 	$(call run,final,$(OPENROAD) flow/final.tcl)
@@ -191,7 +195,7 @@ $(ECO_DIR)/repair.key: $(ECO_DIR)/edit.odb FORCE
 	$(call key,eco repair,$< $(BUILD_DIR)/final.odb eco/repair.tcl flow/lane.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/detail_route.key: $(ECO_DIR)/global_route.odb FORCE
-	$(call key,eco detail_route threads $(ROUTE_THREADS),$< eco/detail_route.tcl $(ECO_COMMON))
+	$(call key,eco detail_route threads $(ROUTE_THREADS),$< $(BUILD_DIR)/final.odb eco/detail_route.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/final.key: $(ECO_DIR)/route.odb FORCE
 	$(call key,eco final,$< eco/final.tcl $(ECO_COMMON))
@@ -296,6 +300,10 @@ eco-change-count: $(ECO_DIR)/final.odb $(BUILD_DIR)/final.odb
 	BASE=$(BUILD_DIR)/final.odb ECO=$(ECO_DIR)/final.odb LIMIT_PERCENT=$(ECO_LIMIT_PERCENT) \
 	  REPORT=$(ECO_DIR)/change_count.txt $(OPENROAD) scripts/eco_change_count.tcl
 
+eco-held-wires: $(ECO_DIR)/final.odb $(BUILD_DIR)/final.odb
+	BASE=$(BUILD_DIR)/final.odb ECO=$(ECO_DIR)/final.odb GIVEN_WAY=$(ECO_DIR)/route_given_way.txt \
+	  REPORT=$(ECO_DIR)/held_wires.txt $(OPENROAD) eco/held_wires.tcl
+
 check-floorplan-eco: $(ECO_DIR)/final.odb
 	DATABASE=$< SETTINGS=flow/settings.tcl REVISION=eco $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -304,7 +312,7 @@ eco-port-margin: $(ECO_DIR)/final.odb
 	  $(OPENROAD) scripts/port_margin.tcl
 
 own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew port-margin scan-shift reset-xcheck prove-mutant29 \
-  eco-change-count check-floorplan-eco eco-port-margin
+  eco-change-count check-floorplan-eco eco-port-margin eco-held-wires
 
 # The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv
 RECORD ?=

@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist, and extracted timing at both corners
 source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
-read_db $build_dir/route.odb
+read_db $build_dir/route_repair.odb
 
 # The filler placer matches each gap's threshold implant, so every flavour in
 # the rows needs its own fill

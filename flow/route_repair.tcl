@@ -12,33 +12,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use
 
-# Routed nets keep their extracted parasitics, and nets that repair changes
-# fall back to placement estimates
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route_repair_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route_repair_before.spef
-}
-
-proc report_round {report stage} {
-  tee -quiet -append -file $report {report_worst_slack -max}
-  tee -quiet -append -file $report {report_tns}
-  tee -quiet -append -file $report {report_worst_slack -min}
-  tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set summary [format "Route repair %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" \
-    $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-  puts $summary
-  set stream [open $report a]
-  puts $stream $summary
-  close $stream
-}
-
 # Each signal net's terminals, with their cells' masters and places: a net
 # whose entry changes loses its wires and is routed again. Ports count too,
 # since a buffer at a port changes the port net alone.
@@ -71,12 +44,112 @@ proc cell_states {} {
 set before [net_pins]
 set cells_before [cell_states]
 
+# Clock leaves whose registers lie in two macro channels
+# The tree builder hung registers of one window store entry from both sides of
+# a transpose macro on one leaf, 72 um from its buffer, and the far registers
+# saw 80.8 ps of clock slew at TT against 60 ps (runs/23). Registers over the
+# target at SS (route_extract.tcl lists them; SS reads about 7% above TT on
+# these wires) go in groups of
+# nearby registers onto a copy of the leaf buffer placed among them and fed
+# from the leaf buffer's own input, so they stay at the same depth of the tree.
+set group_reach 20000
+set far_registers {}
+set stream [open $build_dir/clock_split.txt]
+while {[gets $stream line] >= 0} {
+  lassign $line net_name inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {[[$iterm getNet] getName] ne $net_name} {
+    error "clock_split.txt puts $inst_name on $net_name, which it is not on"
+  }
+  dict lappend far_registers [$iterm getNet] $iterm
+}
+close $stream
+set split_buffers {}
+dict for {leaf_net iterms} $far_registers {
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set master [$leaf_buffer getMaster]
+  if {![string match BUF* [$master getName]]} {
+    error "clock leaf [$leaf_net getName] over the slew target is driven by [$leaf_buffer getName], not a buffer"
+  }
+  set source [[$leaf_buffer findITerm A] getNet]
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+        lset groups $index 1 [concat [lindex $groups $index 1] [list [list $iterm $x $y]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list [list $iterm $x $y]]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 1]
+    set name [format "clkbuf_split_%d" [llength $split_buffers]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "clknet_split_[llength $split_buffers]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend split_buffers $buffer
+    puts [format "Clock split: %d registers of %s onto %s" [llength $members] [$leaf_net getName] $name]
+  }
+}
+global_connect
+puts "Clock split: [dict size $far_registers] leaves, [llength $split_buffers] buffers added"
+
+# Routed nets keep the parasitics extracted in a session of its own, and nets
+# that repair changes fall back to placement estimates. Extraction reorders
+# the wires in the database, and a detailed route in the same session then
+# stopped with a connectivity break on an untouched net (runs/13, runs/23).
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route_repair_before.spef
+}
+
+proc report_round {report stage} {
+  tee -quiet -append -file $report {report_worst_slack -max}
+  tee -quiet -append -file $report {report_tns}
+  tee -quiet -append -file $report {report_worst_slack -min}
+  tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set summary [format "Route repair %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, slew %d, capacitance %d, fanout %d" \
+    $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts $summary
+  set stream [open $report a]
+  puts $stream $summary
+  close $stream
+}
+
+
 set report $build_dir/route_repair_timing.txt
 file delete $report
-report_round $report before
+report_round $report start
 
+# Extracted slew reads up to 7% over the global route estimate on long nets
+# from x1 drivers, so a small margin is kept here too
 global_route -start_incremental
-repair_design
+set routed_slew_margin 5
+repair_design -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
 set mode_ports [get_ports scan_en]
 unset_case_analysis $mode_ports
@@ -121,20 +194,4 @@ dict for {name entry} $after {
 puts "Route repair: $rerouted nets to route again, $ports of them on ports"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_route_repair.rpt
 
-# Detailed routing reruns pin access over the whole block, so it is left out
-# when repair changed nothing
-if {$rerouted > 0} {
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $build_dir/route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
-check_supplies
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route_repair_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route_repair_after.spef
-}
-tee -quiet -append -file $report {report_design_area}
-report_round $report after
-
-write_db $build_dir/route_repair.odb
+write_db $build_dir/route_repair_global.odb
