@@ -49,9 +49,9 @@ set cells_before [cell_states]
 # a transpose macro on one leaf, 72 um from its buffer, and the far registers
 # saw 80.8 ps of clock slew at TT against 60 ps (runs/23). Registers over the
 # target at SS (route_extract.tcl lists them; SS reads about 7% above TT on
-# these wires) go in groups of
-# nearby registers onto a copy of the leaf buffer placed among them and fed
-# from the leaf buffer's own input, so they stay at the same depth of the tree.
+# these wires) go in groups of nearby registers onto a copy of the leaf buffer
+# placed among them and fed from the leaf buffer's own input, so they stay at
+# the same depth of the tree.
 set group_reach 20000
 set far_registers {}
 set stream [open $build_dir/clock_split.txt]
