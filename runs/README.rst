@@ -34,8 +34,9 @@ design, bench, mutants and coverage. After placement come ``make cts``,
 ``stitch``, ``repair``, ``global_route``, ``detail_route``, ``final`` and
 ``gds``, each with a ``*_timing.txt`` report, and ``make signoff`` runs the
 project's own checks and the whole sign-off on the final database.
-``make route_repair`` repairs the routed database; its first run crashed in
-detailed routing (run 13), and it is not part of the chain to ``final``.
+``route_repair`` sits between ``detail_route`` and ``final``: one round of
+repair on the routed and extracted database (clock leaf split, slew, setup and
+hold), with the changed nets routed again (runs/23).
 
 Table
 -----
