@@ -321,7 +321,7 @@ signoff: $(BUILD_DIR)/final.gds FORCE
 	$(MAKE) eco; build=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN); whole=$$?; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/$(DESIGN)_eco; eco=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -D build=$(BUILD) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN)_eco; eco=$$?; \
 	echo "ECO build exit $$build, own checks exit $$own, signoff exit $$whole, ECO signoff exit $$eco"; \
 	test $$build -eq 0 -a $$own -eq 0 -a $$whole -eq 0 -a $$eco -eq 0
 
