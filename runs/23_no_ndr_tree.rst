@@ -1,5 +1,5 @@
 Run 23: the tree without the default rule, routed; route repair in the chain
-===========================================================================
+============================================================================
 
 Run 23 ran the flow of 1f70984 in a build folder of its own: the clock trim of
 runs/21 back in, the tree built with ``clock_tree_synthesis -apply_ndr none``
@@ -25,9 +25,11 @@ Hold at SS and FF                +4.5 ps
 Hold buffers                     226
 Overflow                         0
 Nets over twice their HPWL       none (no GRT-0237)
-Register skew, SS, placement     38.8 ps
-estimate (``clock-skew``)
+Register skew at SS (estimate)   38.8 ps
 ================================ ===============
+
+The register skew is ``scripts/clock_skew.tcl``'s figure on the global route
+database, with placement-estimated parasitics.
 
 Detailed route
 --------------

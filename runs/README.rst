@@ -5,7 +5,7 @@ This folder keeps the runs of the csm flow that decided something, with a
 short record of each (``NN_name.rst``) and the lane choice (lanes.rst). The
 picture ``csm_placed.png`` shows the latest one-lane placement and is made by
 ``make picture`` from ``place.def``, and ``csm_routed.png`` the routed layout
-of run 22, made by ``make routed-picture`` from the final GDS.
+of run 24's base, made by ``make routed-picture`` from the final GDS.
 
 .. image:: csm_placed.png
 
@@ -100,6 +100,12 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     stopped in hold repair
 22  GDS of run 20's global  +32.5   0.0       +3.4   0 (GR)   0     21,469   54,463 54%   1     7336c83
     route, whole sign-off
+23  global route, tree      +8.5    0.0       +4.5   0 (GR)   --    --       --     --    1     1f70984
+    without the default
+    rule
+23  GDS after route repair   +33.5   0.0       +4.1   0 (GR)   0     --       --     --    1     6d2a8bf
+24  GDS from empty folders,  +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     1884294
+    both levels signed off
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -137,6 +143,8 @@ Record                         Decision
 20_one_hot_read.rst            One-hot read selects, routed to six violations.
 21_clock_trim.rst              Trim buffers for the early register groups.
 22_trim_detour.rst             Detoured gated trunks; the first closed route.
+23_no_ndr_tree.rst             Tree without the default rule; route repair in three sessions.
+24_signed_off.rst              Base and revision built from empty folders; SIGNOFF PASS for both.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.

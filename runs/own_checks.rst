@@ -40,7 +40,8 @@ the good database beside it.
 +----------------------+------------------------------------------+---------------------------------------------------+
 
 The clock-skew run on that database also failed on the register skew (102.8 ps against 60 ps), which the good
-database of the same tree fails as well; that is a real miss and stands in signoff/pending. The scan-shift and
+database of the same tree failed as well; that was a real miss of run 13's tree, listed in signoff/pending until
+run 24's routed base passed with 45.6 ps (runs/24). The scan-shift and
 reset runs were made on the stitched netlist before the clock tree (stitch.v), with the same cells and chains as
 the final netlist's.
 
@@ -56,3 +57,6 @@ Known weaknesses, from running and reading them:
   chain's length and parity with the flow's report, not the names of its head and tail.
 - clock_skew judges the register skew over every register, so one late leaf fails it. It does not judge the macros'
   lead, which it only prints.
+- eco_change_count counts a net as routed again when a summary of its wire (its size and its first, middle and last
+  entries) differs from the base's, so a net routed again to the same summary is missed. On run 24 it counted 1,046
+  where the command's frozen check counts 1,059 (runs/24). Its 4% bar counts instances, which it compares in full.
