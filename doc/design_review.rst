@@ -176,8 +176,14 @@ broken, to see that the test catches its loss (runs/14_review_tests.rst gives th
 R3, R13 and R14 are covered by the sign-off command's own checks and limits, which we do not break or test. R9 and
 R10 need a placement with less margin, which cannot be made cheaply, so they were not shown. The port margin check
 that times the routed design at both budgets failed once on an SDC with a raised budget (runs/own_checks.rst). R15
-was not broken either. Run 13 measured a drop of 4.49%, over the finding's 2.5%, and the sign-off IR check fails on
+was not broken either. Run 13 measured a drop of 4.49%, over the finding's 2.5%, and the sign-off IR check failed on
 it.
+
+On run 24's routed base (runs/24): R9 holds with 308.8 ps on the frame inputs and 349.7 ps on the pass-through
+outputs at 355 ps, and 203.8 ps and 259.7 ps at the revision's budgets (``make port-margin``). For R10, the setup
+paths that remain are the front end's log-weight product, the worst at +33.5 ps at SS, so no stage is over its
+budget. For R15, the drop is 2.42% on VDD and 2.58% on VSS, under the 3% limit but still 0.08 points over the
+finding's 2.5% on VSS; the worst point is in the die's south-west corner, not over the macro row.
 
 Top-level I/O revision
 ----------------------
@@ -202,18 +208,20 @@ leaves out held.
 |         | stopped in detailed route on          |          | pins moved, and the stage stops if     | then ``eco-change-count``  |
 |         | DRT-1231 at a u_peak flop that got    |          | anything else changed. The detailed    | and ``signoff run          |
 |         | one of the revision's hold buffers,   |          | route retries a DRT-1231 net after     | signoff/csm_eco.toml``.    |
-|         | far from the pass-through.            |          | destroying its wires. Routing is       | Not yet run.               |
-|         |                                       |          | still open.                            |                            |
+|         | far from the pass-through.            |          | destroying its wires, and routes a     | Run 24: routed clean in    |
+|         |                                       |          | window with the other nets held.       | its first attempt          |
+|         |                                       |          | Done.                                  | (runs/24).                 |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+
 | E3      | The 1,108 changes are edit.tcl's own  | low      | The count comes from the databases,    | eco_change_count.tcl, seen |
 |         | tally at global route, before detailed|          | fill, taps, endcaps and decaps left    | to fail on a moved flop    |
 |         | route and fill. 331 added cells are   |          | out. The 260 were hold buffers that    | and a moved clock pin.     |
-|         | 260 more than the logs name.          |          | the resizer's own tally undercounts.   | Final count not yet        |
-|         |                                       |          |                                        | taken.                     |
+|         | 260 more than the logs name.          |          | the resizer's own tally undercounts.   | Run 24's final count: 772  |
+|         |                                       |          |                                        | of 54,433 (1.42%).         |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+
 | E4      | "Exit flops move only along their     | low      | The flops are packed along their rows  | The edit's own row and     |
 |         | rows" is not enforced: the 258 flops  |          | and held FIRM while the other cells    | clock-pin check, and the   |
-|         | are free in detailed_placement and    |          | are legalised. Done.                   | count script's. Routed     |
-|         | can change rows, up to about 15 um    |          |                                        | skew not yet measured.     |
-|         | from their leaf buffers.              |          |                                        |                            |
+|         | are free in detailed_placement and    |          | are legalised. Done.                   | count script's: 0 off      |
+|         | can change rows, up to about 15 um    |          |                                        | their row (run 24). Routed |
+|         | from their leaf buffers.              |          |                                        | register skew at SS 45.6   |
+|         |                                       |          |                                        | ps, as the base's.         |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+

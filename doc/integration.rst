@@ -4,8 +4,8 @@ Karlskrona-CSM integration notes
 
 Karlskrona-CSM is a flat hard block with 795 signal pins. It takes diffraction frames on its west edge, returns
 records and takes register accesses on its north edge, and carries the chip's raw-frame bus along its south edge. It
-comes in two revisions. The base is routed (run 13). The top-level I/O revision (the ECO) is a script on the routed
-base that is being written now. These notes list what the chip has to provide, what it can rely on, and which views
+comes in two revisions, both routed and signed off in run 24: the base, and the top-level I/O revision (the ECO), a
+script on the routed base. These notes list what the chip has to provide, what it can rely on, and which views
 it takes. The ports and registers themselves are specified in the Karlskrona-CSM interface document.
 
 
@@ -114,9 +114,10 @@ be repeated.
 
 The block's share of the drop budget is 3% per rail, measured from those M9 points to the cell pins, with the SRAM
 macros at 3 mW (``fakeram_256x128``) and 1.5 mW (``fakeram_256x64``). The drop from the bumps to the M9 points is the
-top's share and adds to ours. The sign-off of run 13 measures 84.9 mW and a worst static drop of 31.4 mV (4.49%) on
-VDD and 32.6 mV (4.65%) on VSS, so the block is over its 3% today, and this is an open item of the block. Until it is
-closed, the chip should count on 4.7% for the block.
+top's share and adds to ours. The sign-off of run 24 (runs/24) measures 85.3 mW (func, TT, the bench's workload
+activity) and a worst static drop of 17 mV (2.42%) on VDD and 18 mV (2.58%) on VSS, both in the south-west corner of
+the die in the pass-through lane's entry stage; the revision's sign-off run measured 2.42% and 2.58% on its own
+database. The chip should count on 2.6% for the block under these feed assumptions.
 
 
 Top-level I/O revision
@@ -130,8 +131,11 @@ fit at the east end of the south edge, well clear of ``clk`` and ``rst_n``. The 
 so the larger input budget costs only wire that is already short, and the lane never carries a second copy of the bus.
 
 The base must therefore keep at least 130 ps of slack on the frame inputs and 120 ps on the pass-through outputs,
-which leaves 25 ps and 30 ps after the ECO's added 105 ps and 90 ps. The ECO's own figures (pin positions, slack,
-IR drop and the changes against the base) are not yet built.
+which leaves 25 ps and 30 ps after the ECO's added 105 ps and 90 ps. In run 24 (runs/24) the routed base had 308.8 ps
+and 349.7 ps at 355 ps, and the routed revision 202.8 ps on the frame inputs at 460 ps and 231.5 ps on the
+pass-through outputs at 445 ps (``make eco-port-margin``). Its 258 exit pins lie on the south edge at x = 274.572 to
+290.832 um; 772 of the base's 54,433 placed cells and macros moved (1.42%), none was added, resized or removed, and
+1,046 nets were routed again (``make eco-change-count``; the views' ``csm_eco_changes.rpt`` lists them).
 
 Until the top approves the ECO, the chip builds on the base. The two databases differ only in the exit pins, their
 nets and the instances that the ECO changes, and the ECO's views list those changes.
@@ -194,22 +198,23 @@ Each Liberty corner is read in a session of its own, because a session with seve
 the slow clock-to-output. The IR report is only taken from a sign-off run whose inputs list this very database, and the
 target fails otherwise.
 
-The views of run 13 (built from the run's own database, 12.7 minutes at one thread) give the following slack.
+The views of run 24 (runs/24; ``make views`` took 13 minutes on 4 threads, ``make views-eco`` 11 minutes before its IR
+reports) give the following slack, each corner in a session of its own with the one SPEF.
 
-+--------+--------+---------------+---------------+
-| Mode   | Corner | Setup WNS, ps | Hold WNS, ps  |
-+========+========+===============+===============+
-| func   | SS     | -79.1         | -0.1          |
-+--------+--------+---------------+---------------+
-| func   | TT     | 102.9         | -15.4         |
-+--------+--------+---------------+---------------+
-| func   | FF     | 200.6         | -24.7         |
-+--------+--------+---------------+---------------+
-| shift  | SS     | 5142.1        | -192.7        |
-+--------+--------+---------------+---------------+
-| shift  | TT     | 5335.1        | -161.7        |
-+--------+--------+---------------+---------------+
-| shift  | FF     | 5436.6        | -143.6        |
-+--------+--------+---------------+---------------+
++--------+--------+-------------------------------+-------------------------------+
+| Mode   | Corner | Base: setup / hold WNS ps     | Revision: setup / hold WNS ps |
++========+========+===============================+===============================+
+| func   | SS     | 33.5 / 18.2                   | 33.5 / 17.3                   |
++--------+--------+-------------------------------+-------------------------------+
+| func   | TT     | 219.7 / 14.8                  | 218.9 / 14.8                  |
++--------+--------+-------------------------------+-------------------------------+
+| func   | FF     | 264.0 / 4.1                   | 264.1 / 4.1                   |
++--------+--------+-------------------------------+-------------------------------+
+| shift  | SS     | 5196.1 / 25.5                 | 5196.8 / 25.5                 |
++--------+--------+-------------------------------+-------------------------------+
+| shift  | TT     | 5365.0 / 16.4                 | 5364.8 / 16.4                 |
++--------+--------+-------------------------------+-------------------------------+
+| shift  | FF     | 5450.0 / 9.1                  | 5449.9 / 7.9                  |
++--------+--------+-------------------------------+-------------------------------+
 
-These are the block's open timing items, and the views of a later run replace them.
+Run 13's views had -79.1 ps of setup at SS and -24.7 ps of hold at FF in func, and -192.7 ps of hold in shift.

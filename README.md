@@ -15,45 +15,54 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Status: not signed off.** The flow runs from synthesis to a routed, filled and streamed layout, with scan
-chains, clock trees and repair at SS and FF. Run 22 (runs/22) is the first routed layout of the current RTL: the
-detailed route of run 20's global route, closed to zero router violations, and a whole sign-off run on it with
-`--record` at commit 7336c83. Setup (+32.5 ps at SS), hold (+3.4 ps at FF, in func and shift), IR drop (2.49% and
-2.66%), DRC and every functional and netlist check pass. Two checks of the command stay open, clock slew at TT
-(211.0 ps on 9 of 11,220 clock pins behind one window store entry) and signal slew (7 pins up to 342.6 ps, and one
-scan input without a port buffer), and the project's own register skew is 89.6 ps against 60 ps. Their causes and
-the fix that is next are in runs/22, and each miss stands in signoff/pending.
+**Release 1.0, declared at commit 1884294.** Both revisions are signed off: `signoff run` gave SIGNOFF PASS for the
+base (csm) and for the top-level I/O revision (csm_eco) on layouts that make built from empty build folders at that
+commit (run 24, runs/24). The steps of `make signoff` were run there as separate commands, so that the base's sign-off
+ran beside the revision's build; the revision's sign-off was run a second time with `--record` because its first run
+failed only the record check (runs/signoff.csv had no csm_eco rows). The flow's files are those of 6166cf1; the
+commits after 1884294 add records and documents, and make the Makefile's `signoff` recipe pass `RECORD` to the
+revision's run too (51d9b06). The project's own checks passed on both revisions. The sign-off figures are in
+runs/signoff.csv, written by those runs with `--record`. Until the top approves the revision, chip integration takes
+the base (doc/integration.rst).
+
+The flow runs from synthesis to a routed, filled and streamed layout, with scan chains, clock trees, repair at SS and
+FF, and one round of repair on the routed and extracted database. `make eco` builds the revision on the routed base,
+and `make views` and `make views-eco` write the hand-off views of each.
 
 **RTL freeze: declared at commit b924fd1, with one change since.** The peak unit's window read now decodes its
 address a cycle early into one-hot selects (984b35f), for the setup miss of run 13; its commit gives the report
-and the reruns (bench, unit benches, tracking bound, mutants). The rtl, equiv and gatesim checks passed on run 22's
+and the reruns (bench, unit benches, tracking bound, mutants). The rtl, equiv and gatesim checks passed on run 24's
 routed netlist of that RTL. From here on, an RTL change needs a reason from a
 report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
+Figures of run 24 (runs/24) at commit 1884294 unless the row says otherwise. The base is csm, the revision csm_eco.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | setup WNS +32.5 ps, TNS 0 on run 22's routed layout (u_front_end/product_high[19], the log-weight product); run 13 had -79.1 ps | runs/22, runs/signoff.csv |
-| Hold (8 ps uncertainty) at SS and FF | >= 0 | +3.4 ps at FF in func and shift (u_transpose/macro_address[32] into a transpose macro); run 13 had -24.7 ps and -192.7 ps | runs/22, runs/signoff.csv |
-| Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | `signoff run --only bench`, workload run |
-| Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same run |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | base: setup WNS +33.5 ps, TNS 0 (u_front_end/log_weight[9] to product_high[19], the log-weight product); revision: +33.5 ps on the same path; run 13 had -79.1 ps | `signoff run`, runs/24, runs/signoff.csv |
+| Hold (8 ps uncertainty) at SS, TT and FF | >= 0 | base and revision: +4.1 ps at FF in func and shift (a scan hop between two window store entries); run 13 had -24.7 ps and -192.7 ps | same |
+| Clock slew at TT | 60 ps | base and revision: 46.1 ps, 0 of 11,220 clock pins over; run 22 had 211.0 ps | same |
+| Signal slew | 320 ps | base: 302.9 ps at SS (place5488/A), revision: 311.5 ps (an exit stage flop's D), 0 pins over; every port behind a buffer; run 13 had 569 ps on 140 pins | same |
+| Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | same (bench) |
+| Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same |
 | FFT samples per cycle | 1 to 2, nearest 50,000 cells | 1 (54,894 cells at one lane against 71,489 at two) | runs/lanes.rst |
-| Cells (ceiling) | 100,000 | 49,955 synthesized (signoff's figure); 54,463 cells on the final database by the SLVT check | runs/22 |
-| Starting utilization | 52% | 52.00% (`make check-utilization`) | runs/08 |
-| Outline | about 2.1:1, long east to west; die 40,600 to 41,400 um2 once frozen | core 289.332 x 138.240 um (2.09:1), die 41,393 um2, frozen at RTL freeze | runs/13 |
-| SLVT share | <= 32% of cells | 3.6% on the final database (`make check-slvt-final`) | runs/22 |
-| Full scan, 16 chains | every flop but the synchronizers | 16 chains, 11,204 flops; `make scan-shift` passes on the final netlist | runs/22 |
-| Clock skew over all sinks (own target) | 60 ps at SS | 89.6 ps on run 22's routed and extracted layout (registers 247.1 to 336.7 ps); 38.8 ps at global route in a trial with the trim and no double-spacing rule on the tree, not yet routed | runs/22 |
-| Signals on M1 to M7, power on M8 and M9 | | held by `make check-floorplan-final` on the routed layout; the routing check passes | runs/22 |
-| Static IR drop per rail | <= 3% | 2.49% on VDD, 2.66% on VSS at 85.2 mW (func, TT), fed from the points under the assumed pads | runs/22 |
-| Base slack on frame inputs and pass-through outputs; ECO budgets | >= 130 ps and >= 120 ps at 355 ps | 307.0 ps and 343.1 ps at 355 ps; 202.0 ps and 253.1 ps at the ECO's 460 ps and 445 ps (`make port-margin`) | runs/22 |
+| Cells (ceiling) | 100,000 | 49,955 synthesized (signoff's figure); 54,423 cells on the base's final database by the SLVT check | runs/24 |
+| Starting utilization | 52% | 51.58% on the frozen outline (`make check-utilization`, plan 52% within 0.5) | runs/24 |
+| Outline | about 2.1:1, long east to west; die 40,600 to 41,400 um2 once frozen | core 289.332 x 138.240 um (2.09:1), die 41,393 um2 (goal passes) | runs/24 |
+| SLVT share | <= 32% of cells | 3.6% (1,969 of 54,423) on the base's final database (`make check-slvt-final`) | runs/24 |
+| Full scan, 16 chains | every flop but the synchronizers | 16 chains, 11,204 flops; `make scan-shift` passes on the final netlist | runs/24 |
+| Clock skew over all sinks (own target) | 60 ps at SS | base: 45.6 ps at SS (registers 273.0 to 318.6 ps), 31.4 ps at FF (`make clock-skew`); revision: 45.6 ps at SS (the same script, run by hand); run 22 had 89.6 ps | runs/24 |
+| Signals on M1 to M7, power on M8 and M9 | | held by `make check-floorplan-final` and `check-floorplan-eco`; the routing check passes on both | runs/24 |
+| Static IR drop per rail | <= 3% | base and revision: 2.42% on VDD, 2.58% on VSS at 85.3 mW (func, TT), fed from the points under the assumed pads | runs/24 |
+| Base slack on frame inputs and pass-through outputs; revision's budgets | >= 130 ps and >= 120 ps at 355 ps | base: 308.8 ps and 349.7 ps at 355 ps; 203.8 ps and 259.7 ps at the revision's 460 ps and 445 ps; revision: 202.8 ps and 231.5 ps at 460 ps and 445 ps (`make port-margin`, `eco-port-margin`) | runs/24 |
 | Port budgets, derates, drivers and loads | the specification's limits | `signoff run --early` on the placed database: PARTIAL, nothing failed | CI |
-| Bench on the RTL and netlists | every run passes | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the routed netlist | runs/22 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run --only coverage` (in CI), runs/11 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; survivor 29 proved equivalent at one lane in normal operation (`make prove-mutant29`) | runs/22, runs/mutants.rst |
-| Equivalence, crossings, structure, LVS | | equiv, rtl, crossings, structure and lvs pass on the routed netlist | runs/22 |
-| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | on run 22's base through the revision's global route: 258 exit pins at x 274.572 to 290.832 um, 772 of 54,473 cells moved (1.42%, the edit's own count), 1,051 nets routed again; its detailed route was at iteration 1 (1,658 violations after iteration 0) when the session closed, so it is neither built nor judged | runs/22 |
+| Bench on the RTL and netlists | every run passes | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the routed netlist | runs/24 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run` (also in CI), runs/24 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; survivor 29 proved equivalent at one lane in normal operation (`make prove-mutant29`) | runs/24, runs/mutants.rst |
+| Equivalence, crossings, structure, LVS, DRC | | pass on the routed netlist and GDS of both revisions (DRC: the deck on 90 of 450 windows, as the command draws them) | runs/24 |
+| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | 258 exit pins at x 274.572 to 290.832 um on the south edge; 772 of 54,433 placed cells and macros moved (1.42%; taps, endcaps, decaps and fill apart), none added, resized or removed; 1,046 nets routed again by `make eco-change-count` (1,059 by the command's count); frozen logic, tree, outline and other pins hold; ECO_VERDICT | runs/24 |
 
 ## Building and testing
 
@@ -69,37 +78,49 @@ It runs the flow from synthesis to detailed placement (stopping on an unconstrai
 matches nothing, an illegal macro or an unconnected supply pin), the own checks of the floorplan, utilization and
 SLVT share, `signoff run signoff/csm.toml --early` on the placed database,
 `signoff run signoff/csm.toml --only lock,design,bench,mutants,coverage`, and the unit benches (`make unit`, about
-2 minutes). A clean checkout took 15 minutes on 4 to 8 threads (runs/08), and 25 minutes with coverage on a loaded
-machine.
+2 minutes). A clean checkout took 15 minutes on 4 to 8 threads (runs/08), and 34 minutes on 6 cores beside a
+routed run (run 24).
 
 `make signoff` builds the rest of the flow to GDS (`cts`, `stitch`, `repair`, `global_route`, `detail_route`,
-`final`, `gds`), then the top-level revision (`make eco`, into build/csm_eco), and runs the project's own checks
+`route_repair`, `final`, `gds`), then the top-level revision (`make eco`, into build/csm_eco), and runs the project's own checks
 (`make own-checks`: utilization, SLVT share and floorplan of the final database, `clock-skew`, `port-margin`,
 `scan-shift`, `reset-xcheck`, `prove-mutant29`, and for the revision `eco-change-count`, `check-floorplan-eco` and `eco-port-margin`),
 the whole `signoff run signoff/csm.toml` and `signoff run signoff/csm_eco.toml`; `RECORD=--record` renews
 runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
-without access) has its nets' wires destroyed before the next; on run 22's base its first attempt had not ended
-when the session closed. `make views` and `make views-eco` build the hand-off views of each revision into
-build/views (doc/integration.rst). It takes several hours: in run 22 detailed routing took 2 h 58 min on 12 threads
-(`DETAIL_ROUTE_THREADS`) and the whole sign-off run 56 minutes on 6. The own checks cover only what the command does
-not measure, and each was seen to fail on a bad input (runs/own_checks.rst). Detailed routing of this block takes up
-to 31 GB, so only one routed run fits on the machine at a time. A build folder's keys hold its path, so a folder is
+without access) has its nets' wires destroyed before the next; in run 24 the first attempt routed clean. `make views`
+and `make views-eco` build the hand-off views of each revision into build/views (doc/integration.rst). In run 24 an
+empty folder reached the base's GDS in 1 h 44 min (detailed routing 25 minutes on 12 threads,
+`DETAIL_ROUTE_THREADS`, at a peak of 12.7 GB), the revision took 14 minutes, and the whole sign-off run of each level
+about 50 minutes on 6 threads. The own checks cover only what the command does not measure, and each was seen to
+fail on a bad input (runs/own_checks.rst). A build folder's keys hold its path, so a folder is
 always built with the same `BUILD`.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `checks`, `picture`,
-`routed-picture`, `route_repair` (repair on the routed database from its extracted parasitics, not yet part of the
-chain to `final`), and the unit benches one by one (`make unit-fft`, `unit-datapath`, `unit-backend`,
-`unit-control`). The reference model and the test
+`routed-picture`, `route_repair` (one round of repair on the routed database from its extracted parasitics: clock
+leaf split, slew, setup and hold, with the changed nets routed again), and the unit benches one by one
+(`make unit-fft`, `unit-datapath`, `unit-backend`, `unit-control`). The reference model and the test
 cases: `python3 model/test_model.py` and `python3 model/make_cases.py` (which rewrites tests/cases/).
 Make a build folder a link to a folder outside the checkout (`ln -s /var/cache/csm/build build`) so that a run
 starts empty.
 
 ## Open
 
-Every check that fails is listed in signoff/pending with its figure and cause. The next run builds the clock tree
-with `-apply_ndr none` and the trim buffers of runs/21, which reached global route at WNS +8.0 ps and hold +5.1 ps
-with 38.8 ps of register skew (placement estimate) and without the detoured gated trunks of runs/22. It also needs
-the lane's INVx2 drivers and scan_in[10]'s port buffer for the electrical check. The revision's detailed route then
-runs on that base, early in a session: on run 22's base its first iteration alone took 40 minutes on 8 threads. The
-route repair stops in detailed routing (runs/15). Review finding R15's M7 straps over the macro row were not added,
-because the drop does not sit there (runs/15).
+Nothing of the sign-off is open: signoff/pending is empty. What is left, with its reason:
+
+- Review findings R3, R9, R10, R13, R14 and R15 were not shown failing on a broken copy (runs/14 gives why for each).
+- Mutant 29 survives the bench; it is proved equivalent at one lane in normal operation only (runs/mutants.rst).
+- The command's DRC ran its deck on 90 of the die's 450 windows, as it draws them; 34,608 markers in 16 rules that
+  stock blocks break too are not judged by it (runs/24).
+- The rtl check compares the RTL with the routed netlist with scan_en = 0 and test_mode = 0 only, and 37 of its
+  35,156 compare points (bits of the log-weight product) rest on 20,000 random cycles rather than a proof (the
+  command's note, runs/24).
+- IR drop on VSS is 2.58%, under the 3% limit but over the 2.5% at which review finding R15 asks for more grid; the
+  worst point is in the die's south-west corner, in the pass-through lane's entry stage, and no grid change was tried
+  for it (doc/design_review.rst).
+- The static IR figure rests on an assumed bump array and on the macros' stated power (doc/integration.rst); the
+  command's power note says glitch power is left out.
+- `make eco-change-count` counts 1,046 nets routed again where the command counts 1,059: it compares a summary of
+  each net's wire and misses a net routed again to the same summary (runs/own_checks.rst). Its 4% bar counts
+  instances, which it compares in full.
+- Run 24's detailed route took different violation counts per iteration from those noted for run 23 on the same
+  global route; the cause was not found (runs/24).
