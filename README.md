@@ -15,14 +15,14 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Release 1.0, declared at commit 1884294.** Both revisions are signed off: `signoff run` gave SIGNOFF PASS for the
-base (csm) and for the top-level I/O revision (csm_eco) on layouts that make built from empty build folders at that
-commit (run 24, runs/24). The steps of `make signoff` were run there as separate commands, so that the base's sign-off
-ran beside the revision's build; the revision's sign-off was run a second time with `--record` because its first run
-failed only the record check (runs/signoff.csv had no csm_eco rows). The flow's files are those of 6166cf1; the
-commits after 1884294 add records and documents, and make the Makefile's `signoff` recipe pass `RECORD` to the
-revision's run too (51d9b06). The project's own checks passed on both revisions. The sign-off figures are in
-runs/signoff.csv, written by those runs with `--record`. Until the top approves the revision, chip integration takes
+**Release 1.0, declared at commit 6a5f5e9.** Both revisions are signed off: `signoff run` gave SIGNOFF PASS for the
+base (csm) and for the top-level I/O revision (csm_eco) on layouts that make built from empty build folders at commit
+1884294 (run 24, runs/24). Every file that the flow, the revision and the sign-off read is the same at 6a5f5e9, except
+what the runs wrote or allowed: runs/signoff.csv with both levels' figures, signoff/pending emptied, and the Makefile's
+`signoff` recipe, which now passes `RECORD` to the revision's run too (51d9b06). The steps of `make signoff` were run
+as separate commands, so that the base's sign-off ran beside the revision's build; the revision's sign-off was run a
+second time with `--record` because its first run failed only the record check (runs/signoff.csv had no csm_eco rows
+yet). The project's own checks passed on both revisions. Until the top approves the revision, chip integration takes
 the base (doc/integration.rst).
 
 The flow runs from synthesis to a routed, filled and streamed layout, with scan chains, clock trees, repair at SS and
