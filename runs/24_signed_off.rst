@@ -88,6 +88,27 @@ run (1884294). Excerpts of its report (``build/signoff/csm/report.json``)::
                 (u_front_end.product_high[10], u_front_end.product_high[11], u_front_end.product_high[12] and 34 more)
     figures     power_mw=85.264 wire_length_um=4.306e+05 cell_area_um2=8659.8 synth_cells=49955
 
+Worst paths of the base (``build/signoff/csm/timing/func``; clock lines
+shortened to their leaf). Setup at SS, the log-weight product of the front
+end, launched at 275.2 ps of clock and captured one period later at 1,124.9 ps
+(236.0 ps of clock)::
+
+    0.2752 ^ u_front_end/log_weight[9]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    0.3566 v u_front_end/log_weight[9]_reg/QN (SDFHx1_ASAP7_75t_L)
+    0.4528 v u_front_end/place6325/Y (BUFx2_ASAP7_75t_L)        17 loads
+    ...      17 cells: OR3, OA211, XOR2, XNOR2, MAJ, AO32, AND3, OA21, AOI21
+    1.0882 v u_front_end/product_high[19]_reg/D (SDFHx1_ASAP7_75t_L)
+             0.0335   slack (MET)
+
+Hold at FF, a scan hop between two window store entries behind different
+clock gates, whose capture leaf arrives 27.4 ps after the launch leaf::
+
+    0.1635 ^ u_peak/window_store[1].store_row[3].store_entry[5].entry.value[16]_reg/CLK
+    0.2004 v u_peak/window_store[1].store_row[4].store_entry[2].entry.value[26]_reg/SI
+    0.1909 ^ u_peak/window_store[1].store_row[4].store_entry[2].entry.value[26]_reg/CLK
+    0.1963   data required time (8 ps uncertainty, 5.7 ps hold time, -8.4 ps pessimism removed)
+    0.0041   slack (MET)
+
 The power behind the IR figure is the func mode at TT from the bench's
 activity, with the macros at the power that the configuration states (the
 command's note). The worst drop of each rail sits in the die's south-west
