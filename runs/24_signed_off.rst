@@ -14,7 +14,9 @@ route and the repair's routes, 12 for detailed routing.
 Base flow
 ---------
 
-Every stage up to the route repair gave run 23's figures (runs/23)::
+The stages' lines up to global route; the trim and repair lines equal those
+of run 22's first run (runs/22), and the global route's figures those noted
+for run 23 (runs/23)::
 
     Placed: WNS 31.1 ps, TNS 0.0 ps
     Clock trim: pass 3, 2 groups delayed, 0 of them taken back, registers 300.2 to 339.4 ps
