@@ -62,7 +62,7 @@ Figures of run 24 (runs/24) at commit 1884294 unless the row says otherwise. The
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run` (also in CI), runs/24 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; survivor 29 proved equivalent at one lane in normal operation (`make prove-mutant29`) | runs/24, runs/mutants.rst |
 | Equivalence, crossings, structure, LVS, DRC | | pass on the routed netlist and GDS of both revisions (DRC: the deck on 90 of 450 windows, as the command draws them) | runs/24 |
-| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | 258 exit pins at x 274.572 to 290.832 um on the south edge; 772 of 54,433 placed cells and macros moved (1.42%; taps, endcaps, decaps and fill apart), none added, resized or removed; 1,046 nets routed again by `make eco-change-count` (1,059 by the command's count); frozen logic, tree, outline and other pins hold; ECO_VERDICT | runs/24 |
+| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | 258 exit pins at x 274.572 to 290.832 um on the south edge; 772 of 54,433 placed cells and macros moved (1.42%; taps, endcaps, decaps and fill apart), none added, resized or removed; 1,046 nets routed again by `make eco-change-count` (1,059 by the command's count); the frozen check holds logic, clock tree, outline and the other pins; equiv and rtl pass against the base's synthesized netlist; SIGNOFF PASS csm_eco | runs/24 |
 
 ## Building and testing
 
