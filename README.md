@@ -22,8 +22,11 @@ what the runs wrote or allowed: runs/signoff.csv with both levels' figures, sign
 `signoff` recipe, which now passes `RECORD` to the revision's run too (51d9b06). The steps of `make signoff` were run
 as separate commands, so that the base's sign-off ran beside the revision's build; the revision's sign-off was run a
 second time with `--record` because its first run failed only the record check (runs/signoff.csv had no csm_eco rows
-yet). The project's own checks passed on both revisions. Until the top approves the revision, chip integration takes
-the base (doc/integration.rst).
+yet). The project's own checks passed on both revisions. Run 26 then ran `make signoff RECORD=--record` itself on a clean
+checkout of d6d0f78 in an empty build folder: SIGNOFF PASS for both levels, every own check passed, and the routed
+DEF and netlist of both revisions are byte for byte run 24's. `make views` and `make views-eco` then built both
+revisions' views in that folder (runs/26). `signoff run --release`, where nothing may be open, passed for both levels on run 24's databases. Until the top approves the revision, chip integration takes the
+base (doc/integration.rst).
 
 The flow runs from synthesis to a routed, filled and streamed layout, with scan chains, clock trees, repair at SS and
 FF, and one round of repair on the routed and extracted database. `make eco` builds the revision on the routed base,
@@ -110,17 +113,21 @@ Nothing of the sign-off is open: signoff/pending is empty. What is left, with it
 - Review findings R3, R9, R10, R13, R14 and R15 were not shown failing on a broken copy (runs/14 gives why for each).
 - Mutant 29 survives the bench; it is proved equivalent at one lane in normal operation only (runs/mutants.rst).
 - The command's DRC ran its deck on 90 of the die's 450 windows, as it draws them; 34,608 markers in 16 rules that
-  stock blocks break too are not judged by it (runs/24).
+  stock blocks break too are not judged by it (runs/24). A second draw (`--only drc --seed 2`) on the base's GDS passed
+  too (runs/26); how far the two draws overlap was not worked out.
 - The rtl check compares the RTL with the routed netlist with scan_en = 0 and test_mode = 0 only, and 37 of its
   35,156 compare points (bits of the log-weight product) rest on 20,000 random cycles rather than a proof (the
   command's note, runs/24).
-- IR drop on VSS is 2.58%, under the 3% limit but over the 2.5% at which review finding R15 asks for more grid; the
-  worst point is in the die's south-west corner, in the pass-through lane's entry stage, and no grid change was tried
-  for it (doc/design_review.rst).
+- IR drop on VSS is 2.58%, under the 3% limit but over the 2.5% at which review finding R15 asks for more grid. The
+  worst point is in the die's south-west corner, in the pass-through lane's entry stage. A second pair of lane straps
+  halfway between the existing ones (runs/25) took a routed base to 1.78% on VDD and 2.06% on VSS with SIGNOFF PASS,
+  but with them at both lane ends the revision's exit pins lost slots and its floorplan check failed. The entry-only
+  grid (branch lane-straps, 4905c58) estimates the same drop; its build was not finished in this session, so it is
+  not in the release.
 - The static IR figure rests on an assumed bump array and on the macros' stated power (doc/integration.rst); the
   command's power note says glitch power is left out.
 - `make eco-change-count` counts 1,046 nets routed again where the command counts 1,059: it compares a summary of
   each net's wire and misses a net routed again to the same summary (runs/own_checks.rst). Its 4% bar counts
   instances, which it compares in full.
-- Run 24's detailed route took different violation counts per iteration from those noted for run 23 on the same
-  global route; the cause was not found (runs/24).
+- The detailed router prints other violation counts per iteration from run to run on the same inputs (runs 23, 24
+  and 26), while its routed result is the same byte for byte (runs/26). Why the counts differ was not traced.
