@@ -106,6 +106,13 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
 23  GDS after route repair   +33.5   0.0       +4.1   0 (GR)   0     --       --     --    1     6d2a8bf
 24  GDS from empty folders,  +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     1884294
     both levels signed off
+25  GDS, half-pitch lane    +33.0   0.0       +10.0  0 (GR)   0     --       --     --    1     0a8dc2f
+    straps at both ends,
+    base signed off
+25  GDS, entry-only lane    +30.8   0.0       +10.1  0 (GR)   0     --       --     --    1     4905c58
+    straps, not signed off
+26  make signoff on a clean  +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     d6d0f78
+    checkout, both levels
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -145,6 +152,8 @@ Record                         Decision
 22_trim_detour.rst             Detoured gated trunks; the first closed route.
 23_no_ndr_tree.rst             Tree without the default rule; route repair in three sessions.
 24_signed_off.rst              Base and revision built from empty folders; SIGNOFF PASS for both.
+25_lane_half_pitch.rst         Half-pitch lane straps for the entry stage's IR drop.
+26_clean_checkout_signoff.rst  make signoff on a clean checkout; the release bars.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
