@@ -53,6 +53,7 @@ pdngen
 set strap_reach [expr {round(($strap_width + $strap_spacing) * $dbu)}]
 set lane_width [expr {round($lane_strap_width * $dbu)}]
 set straps {}
+set lane_straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
@@ -86,8 +87,42 @@ foreach region $lane_strap_regions {
       set x1 [expr {$x0 + $lane_width}]
     }
     odb::dbSBox_create $swire [$tech findLayer $strap_layer] $x0 $y0 $x1 $strap_top STRIPE
+    if {$region in $lane_half_pitch_regions} {
+      lappend lane_straps [list [lindex $strap 0] [lindex $strap 1] $y0 $strap_top $name $swire [$area xMax] $x0 $x1]
+    }
   }
 }
+
+# Lane straps at half pitch
+# The entry stage's flops still draw along their M2 rails to straps 5.4 um apart.
+# A second strap of each net halfway between, up to the same M8 row, takes a copy
+# of its neighbour's via stacks (M2 to M5 at each rail, M5 to M8 at the row).
+# Only the regions in lane_half_pitch_regions get them, because at the exit stage
+# they would take the slots of the revision's south-edge pins.
+set shift [expr {round($strap_pitch / 2 * $dbu)}]
+set added 0
+foreach strap $lane_straps {
+  lassign $strap x0 x1 y0 y1 name swire x_limit wide_x0 wide_x1
+  if {$wide_x1 + $shift > $x_limit} continue
+  set center [expr {($x0 + $x1) / 2}]
+  set copies {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] x y
+      if {$x != $center || $y < $y0 || $y > $y1} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      lappend copies [list $via $y]
+    }
+  }
+  odb::dbSBox_create $swire [$tech findLayer $strap_layer] [expr {$wide_x0 + $shift}] $y0 [expr {$wide_x1 + $shift}] $y1 STRIPE
+  foreach copy $copies {
+    odb::dbSBox_create $swire [lindex $copy 0] [expr {$center + $shift}] [lindex $copy 1] STRIPE
+  }
+  incr added
+}
+puts "Lane straps at half pitch: $added"
 
 # Second VSS stripes on M8
 # The VSS pads stand 25 um further in from the west and east edges than the VDD

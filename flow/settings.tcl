@@ -61,6 +61,8 @@ set mesh_via_rows 8
 set lane_strap_width 0.456
 set lane_strap_regions {lane_entry lane_exit}
 set lane_strap_mesh_rows 1
+# Half-pitch straps between the wide ones, at the entry stage only
+set lane_half_pitch_regions {lane_entry}
 # Second VSS stripe in each 6 um gap of the M8 mesh, at the deck's 2.0 um maximum
 set ground_stripe_width 2.0
 
