@@ -19,7 +19,7 @@ RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS DETAIL_ROUTE_THREADS
 
-.PHONY: views views-eco eco eco-change-count eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: views views-eco eco eco-change-count eco-clock-skew ir-estimate eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -273,6 +273,17 @@ unit: unit-control unit-fft unit-datapath unit-backend
 
 ci: place checks early signoff-function unit
 
+# Static IR estimate of a grid on a placed database, before routing. Its power
+# table is an earlier sign-off run's power/instances.tsv (make signoff writes
+# one into $(SIGNOFF_DIR)/$(DESIGN)), and it stops where that is missing.
+IR_DATABASE ?= $(BUILD_DIR)/place.odb
+IR_TABLE ?= $(SIGNOFF_DIR)/$(DESIGN)
+IR_AIM_PCT ?= 2.5
+
+ir-estimate: $(IR_DATABASE)
+	DATABASE=$< SIGNOFF_DIR=$(IR_TABLE) CONFIGURATION=signoff/$(DESIGN).toml LIMITS=signoff/$(DESIGN).limits.toml \
+	  AIM_PCT=$(IR_AIM_PCT) REPORT=$(BUILD_DIR)/ir_estimate.txt $(OPENROAD) scripts/ir_estimate.tcl
+
 # Own checks of the routed design
 ROUTED_CHECK = DATABASE=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef SDC=constraints/func.sdc
 CLOCK_SKEW_LIMIT_PS ?= 60
@@ -304,15 +315,23 @@ eco-held-wires: $(ECO_DIR)/final.odb $(BUILD_DIR)/final.odb
 	BASE=$(BUILD_DIR)/final.odb ECO=$(ECO_DIR)/final.odb GIVEN_WAY=$(ECO_DIR)/route_given_way.txt \
 	  REPORT=$(ECO_DIR)/held_wires.txt $(OPENROAD) eco/held_wires.tcl
 
+ECO_CHECK = DATABASE=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/final.spef SDC=eco/func.sdc
+
+eco-clock-skew: $(ECO_DIR)/final.odb
+	$(ECO_CHECK) CORNER=SS SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(ECO_DIR)/clock_skew_SS.txt \
+	  $(OPENROAD) scripts/clock_skew.tcl
+	$(ECO_CHECK) CORNER=FF SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(ECO_DIR)/clock_skew_FF.txt \
+	  $(OPENROAD) scripts/clock_skew.tcl
+
 check-floorplan-eco: $(ECO_DIR)/final.odb
 	DATABASE=$< SETTINGS=flow/settings.tcl REVISION=eco $(OPENROAD) scripts/check_floorplan.tcl
 
 eco-port-margin: $(ECO_DIR)/final.odb
-	DATABASE=$< SPEF=$(ECO_DIR)/final.spef SDC=eco/func.sdc BUDGETS=eco REPORT=$(ECO_DIR)/port_margin_eco.txt \
+	$(ECO_CHECK) BUDGETS=eco REPORT=$(ECO_DIR)/port_margin_eco.txt \
 	  $(OPENROAD) scripts/port_margin.tcl
 
 own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew port-margin scan-shift reset-xcheck prove-mutant29 \
-  eco-change-count check-floorplan-eco eco-port-margin eco-held-wires
+  eco-change-count eco-clock-skew check-floorplan-eco eco-port-margin eco-held-wires
 
 # The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv
 RECORD ?=

@@ -41,7 +41,7 @@ proc clock_pins {block} {
   return $pins
 }
 
-# A routed net's wire in brief: its size and its first, middle and last entries
+# A routed net's wire, entry by entry: every opcode with its data
 proc wires_of {block} {
   set wires {}
   foreach net [$block getNets] {
@@ -51,9 +51,11 @@ proc wires_of {block} {
       dict set wires [$net getName] none
       continue
     }
-    set size [$wire length]
-    dict set wires [$net getName] [list $size [$wire count] [$wire getData 0] \
-      [$wire getData [expr {$size / 2}]] [$wire getData [expr {$size - 1}]]]
+    set entries {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend entries [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set wires [$net getName] $entries
   }
   return $wires
 }
