@@ -755,6 +755,13 @@ flops and their drivers crowd, each strap therefore gets a 0.456 um wide piece u
 via stacks from M5 to M8 are cut to 8 rows, because a full stack under the 1.6 um stripe leaves M6 pads of 1.536 um
 against the deck's 640 nm maximum width.
 
+The entry stage needs more than that. Its flops still draw along their M2 rails to M5 straps 5.4 um apart, and in
+run 24 its worst cell dropped 18.0 mV (2.58%) on VSS. So each wide strap of the entry region gets a twin of the same
+width halfway to the next strap of its net, up to the same M8 row, with copies of its neighbour's stacks (V2 to V4 at
+each rail, V5 to V7 under the M8 row). The regions that get twins are listed in ``lane_half_pitch_regions``. The exit
+region has none, because there the twins would cover slots that the revision's south-edge pins need between the
+supply shapes, and its own worst drop was 11.4 mV (1.6%) in run 24.
+
 VSS has a second M8 stripe in each gap of the mesh. The VSS pads stand 25 um further in from the west and east edges
 than the VDD pads (the nearest VSS pad column is at x = 50 um, the nearest VDD column at x = 25 um), and current to an
 edge cell runs along M8 from the last pad column. We can size this with the block's average current, 84.9 mW at 0.7 V

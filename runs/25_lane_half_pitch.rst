@@ -13,7 +13,7 @@ strap pitch over the whole core takes VSS to about 2.0%.
 Change
 ------
 
-flow/pdn.tcl (0a8dc2f) now adds, in the lane's entry and exit regions only, a
+The trial's flow/pdn.tcl adds, in the lane's entry and exit regions only, a
 second wide strap of each net halfway between the existing ones. Each is a
 copy of its neighbour, 456 nm wide, from the core's edge up to the first M8
 row of its net, with copies of the neighbour's V2 to V4 stacks at each rail
@@ -26,7 +26,8 @@ Estimate before routing
 -----------------------
 
 We judged the change with an own analyze_power_grid script in a scratch
-folder, not committed. It reads a database, sets each instance's power from
+folder. That script was not committed; scripts/ir_estimate.tcl (``make
+ir-estimate``, run 27) now does the same from committed files. It reads a database, sets each instance's power from
 run 24's sign-off power table (``power/instances.tsv``, plus each macro's
 ``power.macro_mw``), sets each layer's resistance to the value that the
 sign-off run's IR step used, and feeds each rail only at the M9 boxes under
@@ -47,10 +48,10 @@ With the narrow straps the worst VSS point was still in the entry stage
 (16.0 mV at (4.59, 4.86) um), so we took the wide ones, which are built as
 the lane straps that run 24 routed clean around.
 
-First build, straps at both ends (0a8dc2f)
-------------------------------------------
+First build, straps at both ends
+--------------------------------
 
-A clean clone of 0a8dc2f ran ``make signoff RECORD=--record`` in an empty
+A clean clone of the trial's first commit ran ``make signoff RECORD=--record`` in an empty
 build folder, beside run 26 and its two detailed routes, so the times below
 are longer than run 24's. Placement, the tree and repair printed run 24's
 lines exactly (the straps are not seen before routing). From global route on
@@ -68,7 +69,7 @@ Detailed routing went 17,014, 2,254, 1,412, 63, 13, 6, 6 and 0 violations in
 35 min 39 s (12.7 GB), and the repair's route 178, 13, 14 and 0.
 
 ======================================= ============ ============
-Base, SS unless noted                   run 24       0a8dc2f
+Base, SS unless noted                   run 24       both ends
 ======================================= ============ ============
 setup WNS (flow's final report)         +33.5 ps     +33.0 ps
 hold (flow's final report)              +4.1 ps      +10.0 ps
@@ -98,14 +99,14 @@ the check allows 2 um west of it (x 274.48 um). So ``make signoff`` failed on
 this build, and the straps do not belong in the exit region. The exit stage's
 own worst drop in run 24 was 11.4 mV (1.6%) on VSS, well under the aim.
 
-Second build, straps at the entry stage only (4905c58)
-------------------------------------------------------
+Second build, straps at the entry stage only
+--------------------------------------------
 
 The half-pitch straps now go only where ``lane_half_pitch_regions`` (in
 flow/settings.tcl) names a region, and that is ``lane_entry``. The estimate
 is unchanged (1.76% and 2.03%), since both worst points are in the entry
 stage, and the exit region keeps run 24's grid and so its 264 pin slots. A
-clean clone of 4905c58 started ``make signoff RECORD=--record`` at 16:11. It
+clean clone of the trial's second commit started ``make signoff RECORD=--record`` at 16:11. It
 reached the base's GDS in 1 h 55 min::
 
     Lane straps at half pitch: 6
@@ -136,9 +137,13 @@ whole sign-off run had started when the session landed.
 Not done
 --------
 
-No sign-off run has judged the entry-only build: the session had to land
-before it could end. Release 1.0 therefore keeps run 24's grid, and the
-change stays on branch lane-straps, off main, until a build of it passes
-``make signoff`` for both levels. The estimate script is not in the
-repository; the sign-off ir figures of the first build are the measured
-ones.
+No sign-off run judged the entry-only build in this run: the session had to
+land before it could end. The trial's two commits were made on a branch,
+lane-straps, which did not land, so they are not in the repository, and the
+grid of the base stayed run 24's in release 1.0. The estimate script was not
+committed either. The sign-off ir figures of the first build are the
+measured ones.
+
+Run 27 made the entry-only grid again on main (948c87f, ``lane_half_pitch_regions``
+in flow/settings.tcl). On the floorplan database of this run it gives the
+same 86,191 supply shapes and vias as the trial's second build.

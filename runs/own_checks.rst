@@ -38,6 +38,21 @@ the good database beside it.
 |                      | 700 ps                                   | pt_out_data[14]``, ``port_margin: 1 failures``,   |
 |                      |                                          | exit 1                                            |
 +----------------------+------------------------------------------+---------------------------------------------------+
+| eco_change_count     | the revision's final.odb of run 24 with  | ``changed 2272 4.17% of the base (at most 4%)     |
+|                      | 1,500 more FFT cells moved by 54 nm      | FAIL``, ``eco_change_count: FAIL``, exit 1        |
++----------------------+------------------------------------------+---------------------------------------------------+
+| ir_estimate          | run 24's final.odb, whose grid has no    | ``VSS worst drop 18.04 mV, 2.58% of 0.70 V (aim   |
+|                      | half-pitch straps, with run 24's table   | 2.5%) FAIL``, ``ir_estimate: FAIL``, exit 1       |
++----------------------+------------------------------------------+---------------------------------------------------+
+| ir_estimate          | a power table folder that does not exist | ``Error: ir_estimate.tcl, 26 .../power/           |
+|                      |                                          | instances.tsv is missing``, exit 1                |
++----------------------+------------------------------------------+---------------------------------------------------+
+
+The bad inputs of run 27 were made the same way from the build folder of release 1.0, and the commands were run on
+the scripts of 5bf7c71. The revision's clock skew (``make eco-clock-skew``) is the clock_skew script above, run on the
+revision's database with eco/func.sdc, so it has no bad input of its own. The hold buffer census
+(scripts/hold_buffer_census.tcl) judges nothing and only counts, and it stops with exit 1 on a database without hold
+buffers (run 24's place.odb).
 
 The clock-skew run on that database also failed on the register skew (102.8 ps against 60 ps), which the good
 database of the same tree failed as well; that was a real miss of run 13's tree, listed in signoff/pending until
@@ -57,6 +72,12 @@ Known weaknesses, from running and reading them:
   chain's length and parity with the flow's report, not the names of its head and tail.
 - clock_skew judges the register skew over every register, so one late leaf fails it. It does not judge the macros'
   lead, which it only prints.
-- eco_change_count counts a net as routed again when a summary of its wire (its size and its first, middle and last
-  entries) differs from the base's, so a net routed again to the same summary is missed. On run 24 it counted 1,046
-  where the command's frozen check counts 1,059 (runs/24). Its 4% bar counts instances, which it compares in full.
+- eco_change_count counted a net as routed again when a summary of its wire (its size and its first, middle and last
+  entries) differed from the base's, and on run 24 it counted 1,046. It now compares every opcode and datum of each
+  wire and counts 1,060 on run 24, as many as a text comparison of the two DEF files' nets, where the command's frozen
+  check counts 1,059. Which net makes the difference of one was not found. The count of nets judges nothing. Its 4%
+  bar counts instances, which it compares in full.
+- ir_estimate takes each instance's power from an earlier sign-off run's table by name, so new clock and repair
+  buffers get none, and a placed database draws less than the routed one (77.8 of 85.3 mW on the entry-only trial's
+  place.odb). It reads the resistances from that run's ir script, so a change in the command's values reaches it only
+  through a new sign-off run.
