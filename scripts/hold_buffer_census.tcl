@@ -26,6 +26,10 @@ proc pin_class {iterm} {
   set master [$inst getMaster]
   set pin [[$iterm getMTerm] getName]
   if {[$master isBlock]} { return macro }
+  if {[is_hold $inst]} { return [lindex [follow $inst] 1] }
+  if {[string match BUF* [$master getName]] && ![is_hold $inst]} {
+    return [lsort -unique [behind_buffer $inst]]
+  }
   if {[string match SDFH* [$master getName]]} {
     switch $pin {
       SI { return scan_in }
@@ -33,7 +37,21 @@ proc pin_class {iterm} {
       SE { return scan_enable }
     }
   }
+  dict incr ::logic_loads [regsub {x[0-9p]+_ASAP7_75t_\w+$} [$master getName] {}]/$pin
   return logic
+}
+
+# Classes of the pins behind a plain buffer that a chain drives, such as a
+# port's output buffer. A hold chain behind it is also counted on its own.
+proc behind_buffer {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} { return unconnected }
+  set ends {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend ends {*}[pin_class $iterm] }
+  }
+  foreach bterm [$net getBTerms] { lappend ends port }
+  return $ends
 }
 
 # Buffers of a chain and the classes of the pins it ends on, from its head
@@ -50,13 +68,14 @@ proc follow {inst} {
       incr buffers $count
       lappend ends {*}$classes
     } else {
-      lappend ends [pin_class $iterm]
+      lappend ends {*}[pin_class $iterm]
     }
   }
   foreach bterm [$net getBTerms] { lappend ends port }
   return [list $buffers [lsort -unique $ends]]
 }
 
+set logic_loads {}
 set total 0
 set cells {}
 set heads {}
@@ -140,6 +159,10 @@ foreach class [lsort [dict keys $chains]] {
 puts $file [format "%-16s %-32s %8s" stage "chain ends on" buffers]
 foreach key [lsort [dict keys $by_stage]] {
   puts $file [format "%-16s %-32s %8d" {*}$key [dict get $by_stage $key]]
+}
+puts $file "logic pins at chain ends, most frequent first"
+foreach {load count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $logic_loads] 0 19] {
+  puts $file [format "  %-24s %6d" $load $count]
 }
 close $file
 puts [read [open $::env(REPORT)]]
