@@ -182,12 +182,12 @@ it.
 On run 24's routed base (runs/24): R9 holds with 308.8 ps on the frame inputs and 349.7 ps on the pass-through
 outputs at 355 ps, and 203.8 ps and 259.7 ps at the revision's budgets (``make port-margin``). For R10, the setup
 paths that remain are the front end's log-weight product, the worst at +33.5 ps at SS, so no stage is over its
-budget. For R15, the drop is 2.42% on VDD and 2.58% on VSS, under the 3% limit but still 0.08 points over the
-finding's 2.5% on VSS; the worst point is in the die's south-west corner, not over the macro row. Run 25 added a
+budget. For R15, the drop was 2.42% on VDD and 2.58% on VSS, under the 3% limit but still 0.08 points over the
+finding's 2.5% on VSS; the worst point was in the die's south-west corner, not over the macro row. Run 25 added a
 second pair of wide M5 straps halfway between the lane straps of the end stages. Its routed base signed off at 1.78%
 and 2.06%, but the straps at the exit stage took the revision's pin slots, and the revision's floorplan check failed.
-The entry-only grid (branch lane-straps) gives the same estimate and has not been signed off, so release 1.0 keeps
-run 24's grid (runs/25).
+Release 1.1 keeps the half-pitch straps at the entry stage only. Its base signed off at 1.78% on VDD and 2.04% on
+VSS, and its revision at 1.79% and 2.04%, both under the finding's 2.5% (runs/27).
 
 Top-level I/O revision
 ----------------------

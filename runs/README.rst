@@ -5,7 +5,8 @@ This folder keeps the runs of the csm flow that decided something, with a
 short record of each (``NN_name.rst``) and the lane choice (lanes.rst). The
 picture ``csm_placed.png`` shows the latest one-lane placement and is made by
 ``make picture`` from ``place.def``, and ``csm_routed.png`` the routed layout
-of run 24's base, made by ``make routed-picture`` from the final GDS.
+of run 27's base (release 1.1), made by scripts/routed_picture.py, the
+script of ``make routed-picture``, from the final GDS.
 
 .. image:: csm_placed.png
 
@@ -113,13 +114,18 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     straps, not signed off
 26  make signoff on a clean  +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     d6d0f78
     checkout, both levels
+27  make signoff on a clean  +30.8   0.0       +8.6   0 (GR)   0     21,465   54,452 54%   1     5bf7c71
+    checkout, entry-stage
+    half-pitch straps, both
+    levels signed off
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
 the row gives the same sources synthesized again. Run 04 has no kept key, so
 its commit is the one that was current at the time. Run 05 used the flow of
 5618f3b with a ``csm_peak.sv`` that differs from the committed one. The runs of
-06 and 07 used RTL that was still being edited. The last row is the current
+06 and 07 used RTL that was still being edited. The two builds of run 25 came
+from a branch that did not land, so their commits are not in the repository. The last row is the current
 placement and the default flow, and 07_one_lane_placement.rst tells the rows
 of 07 apart.
 
@@ -154,6 +160,7 @@ Record                         Decision
 24_signed_off.rst              Base and revision built from empty folders; SIGNOFF PASS for both.
 25_lane_half_pitch.rst         Half-pitch lane straps for the entry stage's IR drop.
 26_clean_checkout_signoff.rst  make signoff on a clean checkout; the release bars.
+27_release_1_1.rst             Release 1.1: entry-stage half-pitch straps, both levels signed off.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
