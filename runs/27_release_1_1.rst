@@ -253,6 +253,15 @@ the moved cells. The 4% bar
 counts instances and did not change (772 moved, 1.42%). The changed script
 failed once on a bad input (runs/own_checks.rst).
 
+Release
+-------
+
+Release 1.1 is declared at 4fa7739, the commit that holds runs/signoff.csv as
+run 27 wrote it (the two files are equal byte for byte). Between 5bf7c71 and
+4fa7739 no file under flow/, constraints/, eco/, signoff/, rtl/, tb/, model/,
+tests/ or .ci/, no Makefile and no design.json changed, and under scripts/
+only the census script was added.
+
 Not checked
 -----------
 

@@ -15,7 +15,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Release 1.1, declared at the commit that records run 27's figures.** Both revisions are signed off with the entry-stage lane straps of
+**Release 1.1, declared at commit 4fa7739.** Both revisions are signed off with the entry-stage lane straps of
 runs/27. A clean clone of 5bf7c71 ran `make signoff RECORD=--record` in an empty build folder (run 27): SIGNOFF PASS
 for the base (csm) and for the top-level I/O revision (csm_eco), and every own check passed. `signoff run --release`,
 where nothing may be open, passed for both levels on the same databases. That commit holds the figures that the run
