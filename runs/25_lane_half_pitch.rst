@@ -1,5 +1,5 @@
 Run 25: lane straps at half pitch at the lane's end stages
-=========================================================
+==========================================================
 
 Run 24 signed off with 2.42% of static drop on VDD and 2.58% on VSS, against
 the 3% limit, so VSS was over the 2.5% at which review finding R15 asks for
@@ -68,15 +68,15 @@ the layouts differ::
 Detailed routing went 17,014, 2,254, 1,412, 63, 13, 6, 6 and 0 violations in
 35 min 39 s (12.7 GB), and the repair's route 178, 13, 14 and 0.
 
-======================================= ============ ============
-Base, SS unless noted                   run 24       both ends
-======================================= ============ ============
-setup WNS (flow's final report)         +33.5 ps     +33.0 ps
-hold (flow's final report)              +4.1 ps      +10.0 ps
-register clock skew, SS / FF            45.6 / 31.4  48.1 / 38.3
+======================================= ============= =============
+Base, SS unless noted                   run 24        both ends
+======================================= ============= =============
+setup WNS (flow's final report)         +33.5 ps      +33.0 ps
+hold (flow's final report)              +4.1 ps       +10.0 ps
+register clock skew, SS / FF            45.6 / 31.4   48.1 / 38.3
 frame input / pass-through margin       308.8 / 349.7 307.6 / 347.1
 IR drop VDD / VSS (sign-off ir check)   2.42% / 2.58% 1.78% / 2.06%
-======================================= ============ ============
+======================================= ============= =============
 
 The sign-off ir check on the routed base gave::
 

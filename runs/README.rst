@@ -105,19 +105,22 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     without the default
     rule
 23  GDS after route repair   +33.5   0.0       +4.1   0 (GR)   0     --       --     --    1     6d2a8bf
-24  GDS from empty folders,  +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     1884294
-    both levels signed off
+24  GDS from empty          +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     1884294
+    folders, both levels
+    signed off
 25  GDS, half-pitch lane    +33.0   0.0       +10.0  0 (GR)   0     --       --     --    1     branch, not kept
     straps at both ends,
     base signed off
 25  GDS, entry-only lane    +30.8   0.0       +10.1  0 (GR)   0     --       --     --    1     branch, not kept
     straps, not signed off
-26  make signoff on a clean  +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     d6d0f78
-    checkout, both levels
-27  make signoff on a clean  +30.8   0.0       +8.6   0 (GR)   0     21,465   54,452 54%   1     5bf7c71
-    checkout, entry-stage
-    half-pitch straps, both
-    levels signed off
+26  make signoff on a       +33.5   0.0       +4.1   0 (GR)   0     21,464   54,423 54%   1     d6d0f78
+    clean checkout, both
+    levels
+27  make signoff on a       +30.8   0.0       +8.6   0 (GR)   0     21,465   54,452 54%   1     5bf7c71
+    clean checkout,
+    entry-stage half-pitch
+    straps, both levels
+    signed off
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
