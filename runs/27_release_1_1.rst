@@ -269,6 +269,8 @@ The DRC deck ran on the 90 windows that the command draws, on each GDS, and
 no second draw was made on release 1.1's GDS. ``make signoff`` ran on a clone
 of 5bf7c71, and not again on a clone of the release commit, whose other
 changes are records, documents and the census script. ``make ir-estimate``
-was run on the databases named above, by its script's command line, and not
-through make in a build folder. The picture runs/csm_routed.png is run 27's
+was run on the databases of the table by its script's command line, and once
+through make in run 27's folder after the sign-off (build/csm/place.odb with
+run 27's own table: 1.51% and 1.55%, 77.81 of 85.26 mW placed), where it
+rebuilt no stage. The picture runs/csm_routed.png is run 27's
 base GDS, drawn by scripts/routed_picture.py.
