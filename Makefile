@@ -19,7 +19,7 @@ RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS DETAIL_ROUTE_THREADS
 
-.PHONY: views views-eco eco eco-change-count eco-clock-skew ir-estimate eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: views views-eco eco eco-change-count eco-clock-skew ir-estimate power-breakdown power-estimate eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -283,6 +283,27 @@ IR_AIM_PCT ?= 2.5
 ir-estimate: $(IR_DATABASE)
 	DATABASE=$< SIGNOFF_DIR=$(IR_TABLE) CONFIGURATION=signoff/$(DESIGN).toml LIMITS=signoff/$(DESIGN).limits.toml \
 	  AIM_PCT=$(IR_AIM_PCT) REPORT=$(BUILD_DIR)/ir_estimate.txt $(OPENROAD) scripts/ir_estimate.tcl
+
+# Power of a routed database by cell class, unit and clock gate, from the power
+# table, activity and report.json of the sign-off run that measured it
+BREAKDOWN_DATABASE ?= $(BUILD_DIR)/final.odb
+BREAKDOWN_SIGNOFF_DIR ?= $(SIGNOFF_DIR)/$(DESIGN)
+BREAKDOWN_REPORT ?= $(BUILD_DIR)/power_breakdown.txt
+
+power-breakdown: $(BREAKDOWN_DATABASE)
+	DATABASE=$< SIGNOFF_DIR=$(BREAKDOWN_SIGNOFF_DIR) REPORT=$(BREAKDOWN_REPORT) $(OPENROAD) scripts/power_breakdown.tcl
+
+# Logic power of a database at TT before sign-off, for judging a change at
+# placement or global route. The activity is an earlier sign-off run's
+# activity/activity.tcl, and POWER_PARASITICS is placement, global_route or
+# a SPEF file.
+POWER_DATABASE ?= $(BUILD_DIR)/global_route.odb
+POWER_ACTIVITY ?= $(SIGNOFF_DIR)/$(DESIGN)/activity/activity.tcl
+POWER_PARASITICS ?= global_route
+
+power-estimate: $(POWER_DATABASE) | $(LIBERTY) $(LIBERTY_TT)
+	DATABASE=$< ACTIVITY=$(POWER_ACTIVITY) PARASITICS=$(POWER_PARASITICS) \
+	  REPORT=$(BUILD_DIR)/power_estimate.txt $(OPENROAD) scripts/power_estimate.tcl
 
 # Own checks of the routed design
 ROUTED_CHECK = DATABASE=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef SDC=constraints/func.sdc
