@@ -37,11 +37,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+set dummy_load_option [expr {$clock_dummy_loads ? {} : {-dont_use_dummy_load}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none {*}$dummy_load_option
 
 # Each macro gets a BUFx8 of its own beside its clock pin, fed through a
 # second BUFx8 placed on a tree buffer within reach, so the long wire hangs on

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir lane.tcl]
+source [file join $flow_dir hold.tcl]
 read_db $build_dir/repair.odb
 
 set ::clock_tree_built 1
@@ -34,14 +35,12 @@ tee -quiet -append -file $report {report_worst_slack -min}
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
-set mode_ports [get_ports scan_en]
-unset_case_analysis $mode_ports
-# A call can stop with endpoints left (RSZ-0064), and a new call from where
-# it stopped goes on
-for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
-  repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
+repair_hold $hold_margin
+
+# Downsizing on paths with slack, for power
+if {$recover_power_percent > 0} {
+  repair_timing -recover_power $recover_power_percent
 }
-set_case_analysis 0 $mode_ports
 adopt_lane_cells
 legalize_around_clock_tree
 check_placement -verbose

@@ -27,7 +27,13 @@ set_dont_use $repair_dont_use
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 adopt_lane_cells
 
-# Detailed placement, and slew once more on the legal placement
+# Detailed placement, and slew once more on the legal placement. The entry
+# stage's flops and port buffers pack at the west end of their region, and
+# until release 1.1 the hold buffers at its pins spread them. With fewer hold
+# buffers global route overflowed there by up to four tracks (runs/28), so
+# each keeps four free sites on either side.
+set entry_cells [lmap inst [[[ord::get_db_block] findGroup lane_entry] getInsts] {$inst getName}]
+set_placement_padding -instances [get_cells $entry_cells] -left 4 -right 4
 detailed_placement
 estimate_parasitics -placement
 repair_design_again

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir lane.tcl]
+source [file join $flow_dir hold.tcl]
 read_db $build_dir/stitch.odb
 
 set ::clock_tree_built 1
@@ -13,19 +14,11 @@ estimate_parasitics -placement
 read_constraints [file normalize [file join $flow_dir .. constraints func.sdc]] \
   $build_dir/repair_check_setup.txt
 
-# Setup first, at the slow corner, then hold at both corners. scan_en is freed
-# for hold repair, so that the shift paths between neighbouring flops get it too.
+# Setup first, at the slow corner, then hold at both corners
 repair_design
 adopt_lane_cells
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
-set mode_ports [get_ports scan_en]
-unset_case_analysis $mode_ports
-# A call can stop with endpoints left (RSZ-0064), and a new call from where
-# it stopped goes on
-for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
-  repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
-}
-set_case_analysis 0 $mode_ports
+repair_hold $hold_margin
 adopt_lane_cells
 legalize_around_clock_tree
 

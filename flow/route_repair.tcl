@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir lane.tcl]
+source [file join $flow_dir hold.tcl]
 read_db $build_dir/route.odb
 
 set block [ord::get_db_block]
@@ -151,12 +152,7 @@ global_route -start_incremental
 set routed_slew_margin 5
 repair_design -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
-set mode_ports [get_ports scan_en]
-unset_case_analysis $mode_ports
-for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
-  repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
-}
-set_case_analysis 0 $mode_ports
+repair_hold $route_hold_margin
 adopt_lane_cells
 
 # Only new and resized cells may move: legalisation would otherwise shift

@@ -105,7 +105,22 @@ set macro_clock_wire_cost 0.2
 set clock_trim_buffer {BUFx4_ASAP7_75t_L A Y}
 set clock_trim_window 40
 set clock_trim_passes 4
-set hold_margin 10
+# The builder's dummy loads balance the tree with cells that toggle at the
+# clock rate and drive nothing; the trim above does the balancing instead
+set clock_dummy_loads 0
+
+# Hold repair
+# The weak-cell pattern *xp* in repair_dont_use also bars the kit's hold
+# cells, so they are admitted to hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold slack aimed at on top of the SDC's 8 ps uncertainty, before routing
+# and on the extracted route
+set hold_margin 4
+set route_hold_margin 3
+
+# Power recovery after the setup and hold repair at global route: share of
+# the endpoints with slack whose paths are downsized
+set recover_power_percent 100
 
 # Routing
 set signal_layers {M2 M7}
