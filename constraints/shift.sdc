@@ -77,6 +77,11 @@ set bank_data_pins {}
 foreach pin [get_pins u_register_bank/*_reg/D] {
   if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend bank_data_pins $pin }
 }
+# The bank's clock gates load on a write, so the held fields also reach their enables, which a gate ignores while
+# scan_en is high.
+foreach pin [get_pins u_register_bank/*_gate/gate/ENA] {
+  lappend bank_data_pins $pin
+}
 # Every scan flop takes SI while scan_en is high, so the bank's D pins are not sampled during shift. Hold is cut only
 # from the reg_clk side (held request fields, and reg_rst_n through the test_mode bypass) into those pins; setup stays.
 set_false_path -hold -from [concat $held_request [get_ports reg_rst_n]] -to $bank_data_pins

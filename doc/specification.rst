@@ -615,22 +615,34 @@ such paths to one per leaf and half. Chain 15 orders the 120 reg_clk flops the s
 to ``scan_chains.txt`` in the build folder, and ``make scan-shift`` shifts a pattern through every chain of the final
 netlist and checks each length and parity against that file.
 
-Clock gates are ``ICGx1`` cells behind ``csm_clock_gate``, used where a wide register group loads rarely (the peak
-unit's window store, for example). The RTL names the RVT cell ``ICGx1_ASAP7_75t_R``, and the flow swaps it for the
-LVT cell of the same size before the clock tree is built, because the RVT gate was slow and its delay varied with its
-load. The gate's test enable is ``scan_en``, so every gated register shifts in shift mode. The pass-through and the
-synchronizers are never gated.
+Clock gates are ``ICGx1`` cells behind ``csm_clock_gate``, used where a wide register group loads rarely, in place of
+its load multiplexer. The peak unit's window store and the frame input's row buffer have one gate per entry. The
+register bank has one gate each for the pending set, the active set, the window loading registers, the read data and
+the status counters, which load only on a register access, a record or a framing error. The sequencer gates the two
+frame descriptors together with the front end settings, which load when a frame's row 0 starts or its last beat
+arrives, and the descriptor copy for the tracker, which loads once per frame. The transpose buffer gates the macro
+write data and each of the four channel registers, and the front end gates its held window word. In the built block
+each of these loads in one cycle of four while its pass runs. A gated group with a reset value also opens its gate
+during reset, so that it still takes that value. In the bench workload the register bank and sequencer gates are open
+in less than 1% of cycles and the datapath gates in 6.6%, so about 1,100 flops that used to see every clock edge now
+see only their loads. The tracker and the result output are not gated.
+
+The RTL names the RVT cell ``ICGx1_ASAP7_75t_R``, and the flow swaps it for ``ICGx4_ASAP7_75t_L`` before the clock
+tree is built, because the RVT x1 gate was slow and its delay varied with its load. The gate's test enable is
+``scan_en``, so every gated register shifts in shift mode. The pass-through, the synchronizers and the FFT are never
+gated.
 
 In shift, every scan flop and every clock gate sees ``scan_en`` = 1, so a scan flop loads its scan input and never its
 D input, and a clock gate ignores its enable. Only the 16 synchronizer flops, which are not on the chains, keep
 sampling their inputs. While ``test_mode`` is 1 the bypass drives the resets, so the reset synchronizers' outputs go
-nowhere, and the request and acknowledge synchronizers reach only D inputs of scan flops. The reset pins and the
-register-port inputs may therefore change at any time during shift without disturbing the chains. ``make scan-shift``
-toggles ``rst_n``, ``reg_rst_n`` and the register-port inputs at random on a 3.7 ns step, which is unrelated to either
-clock, and still expects every chain to return its pattern. The shift
+nowhere, and the request and acknowledge synchronizers reach only D inputs of scan flops and enables of clock gates,
+which shift ignores. The reset pins and the register-port inputs may therefore change at any time during shift without
+disturbing the chains. ``make scan-shift`` toggles ``rst_n``, ``reg_rst_n`` and the register-port inputs at random on a
+3.7 ns step, which is unrelated to either clock, and still expects every chain to return its pattern. The shift
 constraints rely on the same rule. They cut hold, and only hold, from the reg_clk side (the held request fields, and
-``reg_rst_n`` through the bypass) into the register bank's scan-flop D pins, and from ``reg_rst_n`` into the first
-stage of both of its synchronizers, which keep their one-period bound as in functional mode.
+``reg_rst_n`` through the bypass) into the register bank's scan-flop D pins and clock gate enables, and from
+``reg_rst_n`` into the first stage of both of its synchronizers, which keep their one-period bound as in functional
+mode.
 
 
 Clock tree
@@ -834,6 +846,29 @@ The revision adds 105 ps to the frame inputs and 90 ps to the pass-through outpu
 at least 130 ps of slack on the frame inputs and 120 ps on the pass-through outputs, which leaves 25 ps and 30 ps for
 the revision's own changes. The base database is also timed with the revision's budgets.
 
+Hold repair and power recovery
+------------------------------
+
+Hold is repaired three times, after the clock tree, at global route and on the extracted route, each time with
+scan_en free so that the shift hops get their repair too. Only hold repair may use the kit's hold cells
+(``HB1xp67`` to ``HB4xp67``), which the weak-cell pattern keeps out of every other step. The repair picks the one with
+the most delay per area, so a path that took a chain of BUFx2 before now takes one cell.
+
+Each repair aims at a margin on top of the SDC's 8 ps of hold uncertainty. The margins come from how far each
+endpoint's hold slack moved between the stage and the extracted route of release 1.1 (run 27), for the endpoints
+within 20 ps of a miss at that stage. From the placement estimate the median moved by -0.1 ps, one endpoint in a
+hundred by -3.8 ps or more, and the worst by -13.9 ps. From global route the figures were -0.5, -4.0 and -14.9 ps.
+The two stages before routing therefore aim at 4 ps, which covers all but about one endpoint in a hundred, and the
+repair on the extracted route catches the rest. That last repair aims at 3 ps, since sign-off read 0.0 ps and -1.5
+ps against it in runs 24 and 27. Before release 1.2 every stage aimed at 10 ps.
+
+The clock tree is built without the builder's dummy loads, which balanced it with cells that toggle at the clock rate
+and drive nothing. The trim described under Clock tree does the balancing instead.
+
+After the repair at global route, ``repair_timing -recover_power`` downsizes a cell on each path with setup slack, as
+long as the added delay stays under two thirds of the path's slack and the worst slack keeps half of its value. The
+repair on the extracted route restores the setup margin where routing takes more.
+
 
 Top-level I/O revision
 ======================
@@ -941,4 +976,7 @@ Sizes and margins
 |                                          | pass-through outputs.                                            |
 +------------------------------------------+------------------------------------------------------------------+
 | Reset                                    | 40 ns, at least two clean reg_clk samples.                       |
++------------------------------------------+------------------------------------------------------------------+
+| Hold margins                             | 4 ps before routing and 3 ps on the extracted route, on top of   |
+|                                          | the 8 ps uncertainty (one endpoint in a hundred moved by 4 ps).  |
 +------------------------------------------+------------------------------------------------------------------+

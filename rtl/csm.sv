@@ -141,6 +141,7 @@ module csm
     .reset(core_reset),
     .port_warning(register_warning_core_side),
     .port_reset(register_reset_core_side),
+    .scan_en(scan_en),
     .request(request),
     .request_write(request_write),
     .request_address(request_address),
@@ -210,6 +211,7 @@ module csm
   ) u_front_end (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_x(issue_x),
     .issue_y(issue_y),
@@ -243,6 +245,7 @@ module csm
   ) u_sequencer (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .active_config(active_config),
     .scan_start_pending(scan_start_pending),
     .scan_start_consume(scan_start_consume),
@@ -287,6 +290,7 @@ module csm
   ) u_transpose (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .fft_out_valid(fft_out_valid),
     .fft_out_re(fft_out_re),
     .fft_out_im(fft_out_im),

@@ -8,6 +8,7 @@ module csm_front_end #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
 
   // Pixels from the frame input
   input  logic                       issue_valid,
@@ -124,6 +125,7 @@ module csm_front_end #(
 
   // Table lookup and window coefficient
   logic                       log_valid;
+  logic                       held_clk;
   logic [63:0]                held_word;
   logic [63:0]                current_word;
   logic [FFT_LANES-1:0][11:0] log_value;
@@ -139,10 +141,19 @@ module csm_front_end #(
     end
   end
 
+  // The held word changes once per four pixels, so it gets a clock gate in place of a load mux
+  csm_clock_gate held_gate (
+    .clk        (clk),
+    .enable     (clamp_fresh),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= window_word;
+  end
+
   always_ff @(posedge clk) begin
-    if (clamp_fresh) begin
-      held_word <= window_word;
-    end
     for (int lane = 0; lane < FFT_LANES; lane++) begin
       logic [7:0]  fraction;
       logic [15:0] coefficient;

@@ -16,6 +16,7 @@ module csm_register_bank
   input  logic        reset,
   input  logic        port_warning,
   input  logic        port_reset,
+  input  logic        scan_en,
 
   // From and to the reg_clk side
   input  logic        request,
@@ -122,12 +123,24 @@ module csm_register_bank
   assign write = access && request_write;
 
   // Pending and active sets
+  //
+  // Each set, the window loading registers, the read data and the status counters load only on a
+  // register access or a rare event, so each group gets its own clock gate in place of a load mux.
+  // A gate also opens during reset, so that every group still takes its reset value.
   config_t pending_config;
+  logic    pending_clk;
 
-  always_ff @(posedge clk) begin
+  csm_clock_gate pending_gate (
+    .clk        (clk),
+    .enable     (reset || write),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (reset) begin
       pending_config <= CONFIG_DEFAULT;
-    end else if (write) begin
+    end else begin
       case (request_address)
         ADDRESS_DOSE_FLOOR: begin
           pending_config.dose_floor <= request_data[15:0];
@@ -164,14 +177,22 @@ module csm_register_bank
 
   logic commit;
   logic scan_start_write;
+  logic active_clk;
 
   assign commit = write && request_address == ADDRESS_CONTROL && request_data[0];
   assign scan_start_write = write && request_address == ADDRESS_CONTROL && request_data[1];
 
-  always_ff @(posedge clk) begin
+  csm_clock_gate active_gate (
+    .clk        (clk),
+    .enable     (reset || commit),
+    .test_enable(scan_en),
+    .gated_clk  (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       active_config <= CONFIG_DEFAULT;
-    end else if (commit) begin
+    end else begin
       active_config <= pending_config;
     end
   end
@@ -203,8 +224,16 @@ module csm_register_bank
   logic [7:0]  window_address;
   logic [31:0] window_data_low;
   logic [31:0] window_data_high;
+  logic        window_clk;
 
-  always_ff @(posedge clk) begin
+  csm_clock_gate window_gate (
+    .clk        (clk),
+    .enable     (reset || write || window_write_done),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (reset) begin
       window_address <= '0;
       window_data_low <= '0;
@@ -223,7 +252,7 @@ module csm_register_bank
         default: begin
         end
       endcase
-    end else if (window_write_done) begin
+    end else begin
       window_address <= window_address + 8'd1;
     end
   end
@@ -246,8 +275,16 @@ module csm_register_bank
   // Status
   logic [15:0] records_sent;
   logic        framing_error_seen;
+  logic        status_clk;
 
-  always_ff @(posedge clk) begin
+  csm_clock_gate status_gate (
+    .clk        (clk),
+    .enable     (reset || record_sent || framing_error_event),
+    .test_enable(scan_en),
+    .gated_clk  (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (reset) begin
       records_sent <= '0;
     end else if (record_sent) begin
@@ -255,7 +292,7 @@ module csm_register_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (reset) begin
       framing_error_seen <= 1'b0;
     end else if (framing_error_event) begin
@@ -317,10 +354,19 @@ module csm_register_bank
   end
 
   // Read data held for the reg_clk side, zero for writes
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  csm_clock_gate read_gate (
+    .clk        (clk),
+    .enable     (reset || access),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (reset) begin
       read_data <= '0;
-    end else if (access) begin
+    end else begin
       read_data <= request_write ? 32'd0 : read_value;
     end
   end

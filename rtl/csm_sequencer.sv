@@ -10,6 +10,7 @@ module csm_sequencer
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // Register bank
   input  config_t     active_config,
@@ -149,8 +150,10 @@ module csm_sequencer
   logic [5:0] slot_index;
   logic       slot_last;
   logic       column_start;
+  logic       frame_start;
 
   assign column_start = slot_start && plan == SLOT_COLUMN && !column_active;
+  assign frame_start  = slot_start && plan != SLOT_COLUMN && row_issue && row_index == 6'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -159,15 +162,12 @@ module csm_sequencer
       slot_index         <= '0;
       slot_last          <= 1'b0;
       half_state         <= '{HALF_FREE, HALF_FREE};
-      descriptor         <= '{'0, '0};
       age                <= '{4'd0, 4'd0};
       row_half           <= 1'b0;
       column_half        <= 1'b0;
       column_active      <= 1'b0;
       column_count       <= '0;
       scan_start_consume <= 1'b0;
-      dose_floor         <= 16'd1;
-      window_enable      <= 1'b0;
     end else begin
       scan_start_consume <= 1'b0;
 
@@ -204,14 +204,8 @@ module csm_sequencer
           slot_index     <= row_index;
           slot_last      <= row_index == 6'd63;
           if (row_index == 6'd0) begin
-            half_state[row_half]                  <= HALF_ROWS;
-            descriptor[row_half].configuration    <= active_config;
-            descriptor[row_half].sol              <= frame_start_of_line;
-            descriptor[row_half].scan_start       <= scan_start_pending;
-            descriptor[row_half].framing_error    <= 1'b0;
-            scan_start_consume                    <= 1'b1;
-            dose_floor                            <= active_config.dose_floor;
-            window_enable                         <= active_config.window_enable;
+            half_state[row_half] <= HALF_ROWS;
+            scan_start_consume   <= 1'b1;
           end
           if (row_index == 6'd63) begin
             half_state[row_half] <= HALF_READY;
@@ -219,6 +213,37 @@ module csm_sequencer
             row_half             <= !row_half;
           end
         end
+      end
+    end
+  end
+
+  // Frame descriptors
+  //
+  // The descriptors and the front end settings load only when a frame's row 0 starts and when its last
+  // beat arrives, so they share one clock gate in place of their load muxes. The gate also opens during
+  // reset, so that they still take their reset values.
+  logic frame_clk;
+
+  csm_clock_gate frame_gate (
+    .clk        (clk),
+    .enable     (reset || frame_start || frame_end),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      descriptor    <= '{'0, '0};
+      dose_floor    <= 16'd1;
+      window_enable <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        descriptor[row_half].configuration <= active_config;
+        descriptor[row_half].sol           <= frame_start_of_line;
+        descriptor[row_half].scan_start    <= scan_start_pending;
+        descriptor[row_half].framing_error <= 1'b0;
+        dose_floor                         <= active_config.dose_floor;
+        window_enable                      <= active_config.window_enable;
       end
 
       // The last beat always enters while its frame is still in its row pass
@@ -237,10 +262,9 @@ module csm_sequencer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      prepare_valid      <= 1'b0;
-      prepare_descriptor <= '0;
-      prepare_half       <= 1'b0;
-      prepared           <= 2'b00;
+      prepare_valid <= 1'b0;
+      prepare_half  <= 1'b0;
+      prepared      <= 2'b00;
     end else begin
       if (column_start) begin
         prepared[column_half] <= 1'b0;
@@ -250,9 +274,26 @@ module csm_sequencer
         prepared[prepare_half] <= 1'b1;
         prepare_half           <= !prepare_half;
       end else if (prepare_ask) begin
-        prepare_valid      <= 1'b1;
-        prepare_descriptor <= descriptor[prepare_half];
+        prepare_valid <= 1'b1;
       end
+    end
+  end
+
+  // The descriptor copy loads once per frame, when the tracker is asked
+  logic prepare_clk;
+
+  csm_clock_gate prepare_gate (
+    .clk        (clk),
+    .enable     (reset || prepare_ask),
+    .test_enable(scan_en),
+    .gated_clk  (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    if (reset) begin
+      prepare_descriptor <= '0;
+    end else begin
+      prepare_descriptor <= descriptor[prepare_half];
     end
   end
 

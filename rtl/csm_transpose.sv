@@ -10,6 +10,7 @@ module csm_transpose
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
 
   // Row pass results from the FFT
   input  logic                       fft_out_valid,
@@ -37,15 +38,20 @@ module csm_transpose
   logic             word_complete;
   logic [3:0][31:0] assembly;
   logic [3:0][31:0] word;
+  logic [3:0][31:0] complete_word;
   logic [7:0]       write_address;
 
   assign row_output    = fft_out_valid && !fft_out_tag.column_pass;
   assign write_address = {fft_out_tag.index[5:2], fft_out_index[3:0]};
 
+  // The outputs that complete a word go straight into the write data, so the assembly never holds them.
+  // Written out here because behind a clock gate synthesis no longer sees which samples the load uses.
   if (FFT_LANES == 2) begin : gen_complete_two
     assign word_complete = row_output && fft_out_index[4];
+    assign complete_word = {fft_out_im[1], fft_out_re[1], assembly[2], fft_out_im[0], fft_out_re[0], assembly[0]};
   end else begin : gen_complete_one
     assign word_complete = row_output && fft_out_index[5:4] == 2'd3;
+    assign complete_word = {fft_out_im[0], fft_out_re[0], assembly[2:0]};
   end
 
   always_comb begin
@@ -80,10 +86,18 @@ module csm_transpose
     assign read_banks = 4'b0001 << read_row[1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (word_complete) begin
-      macro_write_data <= word;
-    end
+  // The write data loads once per four row outputs, so it gets a clock gate in place of a load mux
+  logic write_data_clk;
+
+  csm_clock_gate write_data_gate (
+    .clk        (clk),
+    .enable     (word_complete),
+    .test_enable(scan_en),
+    .gated_clk  (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    macro_write_data <= complete_word;
   end
 
   for (genvar half = 0; half < 2; half++) begin : gen_half
@@ -153,11 +167,15 @@ module csm_transpose
   end
 
   // Channel registers, one per bank pair
+  //
+  // A channel loads only in the column pass cycles that read its bank, so each gets its own clock gate.
   logic [3:0][31:0] channel;
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_channel
     logic         channel_load;
+    logic         channel_clk;
     logic [127:0] pair_word;
+    logic [31:0]  stored;
 
     if (FFT_LANES == 2) begin : gen_load_two
       assign channel_load = channel_valid && channel_rows[1] == 1'(bank >> 1);
@@ -167,11 +185,18 @@ module csm_transpose
 
     assign pair_word = channel_half ? macro_read_data[1][bank] : macro_read_data[0][bank];
 
-    always_ff @(posedge clk) begin
-      if (channel_load) begin
-        channel[bank] <= pair_word[32 * channel_sample +: 32];
-      end
+    csm_clock_gate gate (
+      .clk        (clk),
+      .enable     (channel_load),
+      .test_enable(scan_en),
+      .gated_clk  (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      stored <= pair_word[32 * channel_sample +: 32];
     end
+
+    assign channel[bank] = stored;
   end
 
   // FFT input register
