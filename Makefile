@@ -90,7 +90,7 @@ $(BUILD_DIR)/global_place.key: $(BUILD_DIR)/pdn.odb FORCE
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/global_place.odb FORCE
 	$(call key,place,$< flow/place.tcl $(PLACE_COMMON))
 
-ROUTE_COMMON := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/lane.tcl constraints/func.sdc
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/lane.tcl flow/hold.tcl constraints/func.sdc
 
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.odb FORCE
 	$(call key,cts,$< flow/cts.tcl $(ROUTE_COMMON))
@@ -354,14 +354,16 @@ eco-port-margin: $(ECO_DIR)/final.odb
 own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew port-margin scan-shift reset-xcheck prove-mutant29 \
   eco-change-count eco-clock-skew check-floorplan-eco eco-port-margin eco-held-wires
 
-# The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv
+# The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv.
+# The two sign-off runs come after every flow stage, so they take more threads.
 RECORD ?=
+SIGNOFF_THREADS ?= 8
 # Every part always runs, and any failing fails the target
 signoff: $(BUILD_DIR)/final.gds FORCE
 	$(MAKE) eco; build=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN); whole=$$?; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -D build=$(BUILD) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN)_eco; eco=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN); whole=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN)_eco; eco=$$?; \
 	echo "ECO build exit $$build, own checks exit $$own, signoff exit $$whole, ECO signoff exit $$eco"; \
 	test $$build -eq 0 -a $$own -eq 0 -a $$whole -eq 0 -a $$eco -eq 0
 

@@ -13,6 +13,13 @@ synth = "$build/csm/synth.v"
 odb = "$build/csm_eco/final.odb"
 gds = "$build/csm_eco/final.gds"
 
+# Logic power, the workload's power less the macros', 10% below release 1.1's
+# 26.7 mW. A goal of the project's own, so it stays out of the limits.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.0
+
 [[mode]]
 name = "func"
 sdc = ["eco/func.sdc"]
