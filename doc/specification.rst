@@ -688,7 +688,10 @@ plus macros over the core, the core is (6,800 + 12,640) / 0.52, about 37,400 um2
 this gives roughly 280 x 134 um. Until RTL freeze the flow sized the outline from the netlist after the scan swap.
 The frozen netlist (commit b924fd1) has 8,157.8 um2 of cells, which gave a core of 289.332 x 138.240 um (39,997 um2,
 2.09:1, 52.0%) and, with the 1.62 um margin, a die of 292.572 x 141.480 um (41,393 um2) in run 13 of runs/. That core
-is now fixed in the flow's settings, and the sign-off limits hold the die area between 40,600 and 41,400 um2.
+was then fixed in the flow's settings, and the sign-off limits hold the die area between 40,600 and 41,400 um2.
+Release 1.2's clock gates took the load multiplexers of 1,106 flops out, which left 7,854.0 um2 of cells after the scan
+swap and 51.24% on that core. The core was therefore sized again for 52% at the same ratio, to 287.334 x 137.160 um
+(39,411 um2, 508 rows of 5,321 sites, 52.00%), which gives a die of 290.574 x 140.400 um (40,797 um2).
 
 Regions
 -------
@@ -968,7 +971,8 @@ Sizes and margins
 +------------------------------------------+------------------------------------------------------------------+
 | Macro area                               | 12,640 um2 from the kit's macro sizes.                           |
 +------------------------------------------+------------------------------------------------------------------+
-| Core                                     | 289.332 x 138.240 um, frozen at RTL freeze (run 13)              |
+| Core                                     | 287.334 x 137.160 um for release 1.2's netlist (289.332 x        |
+|                                          | 138.240 um from RTL freeze to release 1.1)                       |
 +------------------------------------------+------------------------------------------------------------------+
 | Lane                                     | 291 pin sites for 258 pins at 16 um.                             |
 +------------------------------------------+------------------------------------------------------------------+
