@@ -229,3 +229,49 @@ leaves out held.
 |         | from their leaf buffers.              |          |                                        | register skew at SS 45.6   |
 |         |                                       |          |                                        | ps, as the base's.         |
 +---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+
+Clock gating for release 1.2
+----------------------------
+
+The clock gates of release 1.2 (commit 1d3a5b5, the specification's "Modes, scan and clock gating") change the
+architecture, so they were read once by a reviewer who had no part in them, with the specification and the change
+alone. The reviewer worked each enable against every cycle in which its registers loaded before (reset, the first
+cycle after it, a write that meets a commit, a frame start and end in one cycle, both lane counts, the descriptor
+half, the transpose word assembly and the front end's held word), the latch timing of the gate, scan shift, the
+register handshake's crossing and the enable paths. No functional fault was found. C1 to C5 are what the reading
+showed.
+
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| #       | Failing case                          | Severity | Fix, or reason for none                | Covered by                 |
++=========+=======================================+==========+========================================+============================+
+| C1      | A gate stuck open passes every test:  | low      | None in the design. The bench is       | Mutant survivor (read_gate |
+|         | with ``read_gate``'s enable tied high |          | locked for this release, so the STATUS | enable stuck at 1) listed  |
+|         | the register bench passed all five    |          | read with records leaving inside the   | in runs/28; the power      |
+|         | phases, while ``read_data`` follows   |          | acknowledge window, and an assertion   | check sees a gate stuck    |
+|         | the STATUS count during an access and |          | that ``read_data`` holds while         | open only as power.        |
+|         | breaks the held-data rule of the      |          | acknowledge is high, wait for the next |                            |
+|         | crossing. The transpose gates tied    |          | change of the bench.                   |                            |
+|         | high also pass their bench.           |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| C2      | ``make lint-control`` stops with      | low      | None yet. Its file list is in the      | Listed in the README.      |
+|         | "Cannot find csm_clock_gate": its     |          | locked tb/unit/control.mk. With the    |                            |
+|         | command lints the register bank       |          | wrapper and the ICG model added the    |                            |
+|         | without the gate wrapper.             |          | bank lints clean under -Wall.          |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| C3      | No test before sign-off drives the    | note     | None. Shift is tested on the final     | ``make scan-shift`` on the |
+|         | new gates' test enable: the unit      |          | netlist, where every gate's SE is on   | final netlist.             |
+|         | benches and the mutant 29 miter leave |          | scan_en.                               |                            |
+|         | ``scan_en`` open.                     |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| C4      | The specification said the flow swaps | note     | The paragraph names                    | doc/specification.rst.     |
+|         | the gate for "the LVT cell of the     |          | ``ICGx4_ASAP7_75t_L``. Done.           |                            |
+|         | same size", where the flow and the    |          |                                        |                            |
+|         | clock tree section use ICGx4.         |          |                                        |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+| C5      | The comment of tb/unit/gating.mk gave | note     | The comment says that the locked files | tb/unit/gating.mk.         |
+|         | the wrong reason for its order.       |          | set their lists with ``:=``. Done.     |                            |
++---------+---------------------------------------+----------+----------------------------------------+----------------------------+
+
+The reviewer also named risks that only the rebuilt layout can settle: hold on the flop-to-flop paths that the removed
+load multiplexers leave (pending to active set, FFT outputs to the macro write data, window memory to the held word),
+and the setup of the enable paths at gates that sit early in the tree. Run 28 gives both.
