@@ -44,6 +44,84 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -repair_clock_nets -apply_ndr none {*}$dummy_load_option
 
+# Clock gates behind the builder's delay buffers
+# The builder balances the gate clusters with delay buffers (CTS-0036). With
+# release 1.2's gates it sent some gates through chains of them that left
+# their registers up to 60 ps after the latest register on no gate, and the
+# trim then delayed 890 groups to meet them (runs/29). A gate whose registers
+# come out later than every free register is fed from the net ahead of the
+# nearest run of delay buffers on its path instead, and the trim below delays
+# it again where that makes it early.
+proc gate_sinks {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sinks [gate_sinks $inst]
+    lappend gates [list $inst $sinks]
+    foreach pin $sinks {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+}
+set free_latest 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[dict exists $gated [get_full_name $pin]]} continue
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set free_latest [expr {max($free_latest, [get_property $pin arrival_max_rise])}]
+}
+
+set moved 0
+foreach entry $gates {
+  lassign $entry gate sinks
+  if {![llength $sinks]} continue
+  set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+  if {$latest <= $free_latest} continue
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set source ""
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    if {[regexp {(^|/)delaybuf_[0-9]+} [$inst getName]]} {
+      set source [$input getNet]
+    } elseif {$source ne ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$source eq ""} continue
+  $clock_pin disconnect
+  $clock_pin connect $source
+  incr moved
+}
+puts [format "Clock gates: %d of %d fed from ahead of the delay buffers, free registers up to %.1f ps" \
+  $moved [llength $gates] $free_latest]
+
 # Each macro gets a BUFx8 of its own beside its clock pin, fed through a
 # second BUFx8 placed on a tree buffer within reach, so the long wire hangs on
 # the macro's feed and not on the tree net. The tree buffer is chosen by its
