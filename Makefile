@@ -301,8 +301,10 @@ POWER_DATABASE ?= $(BUILD_DIR)/global_route.odb
 POWER_ACTIVITY ?= $(SIGNOFF_DIR)/$(DESIGN)/activity/activity.tcl
 POWER_PARASITICS ?= global_route
 
+POWER_GATE_SHARES ?=
+
 power-estimate: $(POWER_DATABASE) | $(LIBERTY) $(LIBERTY_TT)
-	DATABASE=$< ACTIVITY=$(POWER_ACTIVITY) PARASITICS=$(POWER_PARASITICS) \
+	DATABASE=$< ACTIVITY=$(POWER_ACTIVITY) PARASITICS=$(POWER_PARASITICS) GATE_SHARES=$(POWER_GATE_SHARES) \
 	  REPORT=$(BUILD_DIR)/power_estimate.txt $(OPENROAD) scripts/power_estimate.tcl
 
 # Own checks of the routed design

@@ -119,9 +119,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 4
 set route_hold_margin 3
 
-# Power recovery after the setup and hold repair at global route: share of
-# the endpoints with slack whose paths are downsized
-set recover_power_percent 100
+# Power recovery at global route: share of the endpoints with slack whose
+# paths are downsized. Off: at global route the resizer crashed in it (signal
+# 11 in RecoverPower), and from a fresh session on the repaired placement it
+# resized 1,966 cells for 0.05 mW at a cost of 15 ps of WNS (runs/28).
+set recover_power_percent 0
 
 # Routing
 set signal_layers {M2 M7}

@@ -45,6 +45,53 @@ switch -glob $parasitics {
 namespace eval ::so {}
 source $activity
 
+# Clock gates that are newer than the activity file take their enable share
+# from GATE_SHARES (lines of gate instance and share of cycles enabled), and
+# the clock pins behind them, which the file gives the ungated clock's rate,
+# take the gated one
+if {[info exists ::env(GATE_SHARES)] && $::env(GATE_SHARES) ne ""} {
+  if {![file readable $::env(GATE_SHARES)]} { error "$::env(GATE_SHARES) is missing" }
+  set clock_rate [lindex [get_property [get_ports clk] activity] 0]
+  set stream [open $::env(GATE_SHARES)]
+  set gates 0
+  set sinks 0
+  while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "$::env(GATE_SHARES): cannot read '$line'"
+    }
+    lassign $line gate share
+    set gate_cell [get_cells -quiet $gate]
+    if {$gate_cell eq ""} { error "$::env(GATE_SHARES): no gate $gate in $database" }
+    sta::set_power_pin_activity [get_pins $gate/ENA] [expr {$share * $clock_rate / 2}] $share
+    set gated_rate [expr {$share * $clock_rate}]
+    sta::set_power_pin_activity [get_pins $gate/GCLK] $gated_rate [expr {$share / 2}]
+    set nets [list [[[sta::sta_to_db_inst $gate_cell] findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        sta::set_power_pin_activity $pin $gated_rate [expr {$share / 2}]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              sta::set_power_pin_activity [get_pins [$inst getName]/[[$other getMTerm] getName]] $gated_rate [expr {$share / 2}]
+              lappend nets [$other getNet]
+            }
+          }
+        } else {
+          incr sinks
+        }
+      }
+    }
+    incr gates
+  }
+  close $stream
+  puts "Gate shares: $gates gates, $sinks clock pins behind them"
+}
+
 # Logic is every cell but the macros
 set totals {internal 0.0 switching 0.0 leakage 0.0}
 set cells 0
