@@ -147,10 +147,16 @@ file delete $report
 report_round $report start
 
 # Extracted slew reads up to 7% over the global route estimate on long nets
-# from x1 drivers, so a small margin is kept here too
+# from x1 drivers, so a small margin is kept here too. The mode ports are
+# freed for it, since the resizer leaves a net under case analysis alone and
+# three scan enable pins of the window store ended 0.3 ps over the limit
+# (runs/29).
 global_route -start_incremental
 set routed_slew_margin 5
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 repair_design -slew_margin $routed_slew_margin
+set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
 repair_hold $route_hold_margin
 adopt_lane_cells
