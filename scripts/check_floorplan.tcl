@@ -81,9 +81,9 @@ verdict keepouts [expr {$macro_halo > 0 && ![llength $intruders]}] \
   "halo $macro_halo um, [llength $intruders] cells inside [lrange $intruders 0 2]"
 
 # Pass-through nets: forward from the pt_in ports through the pass-through
-# stages and any buffer or inverter
+# stages and any buffer, inverter or hold cell
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB[1-4]xp67)} [[$inst getMaster] getName]]
 }
 proc is_pass_through {inst} {
   return [string match u_pass_through/* [plain [$inst getName]]]
