@@ -653,6 +653,9 @@ clusters of at most 20 within 25 um, and the clock gates swapped to ICGx4 and cl
 flow estimates clock wires on M5, whose resistance is 19 ohm/um, because the platform's default of 51 ohm/um made the
 tree much too slow.
 
+The builder balances the clock gates' clusters against the registers with delay buffers of its own. Where that
+leaves a gate's registers later than every register on no gate, the gate is fed from the net ahead of the nearest run
+of those delay buffers instead, since some wide gated groups of release 1.2 came out 60 ps late through such a chain.
 The builder's own latency balancing leaves some groups of registers early, so the flow then trims the early side.
 Every group of registers below one gate or one leaf buffer whose earliest register is more than 40 ps ahead of the
 latest register gets a BUFx4 in front of its gate or leaf buffer, in up to four passes. A buffer that would make its
@@ -723,6 +726,12 @@ The pass-through shares M4 to M7 with the transpose crossbar and the FFT, so it 
 run straight along the lane on M4 and M6. Its pins use both layers on the lane's edge. At two-track spacing (96 nm on
 M4, 128 nm on M6) 16 um holds 166 + 125 = 291 pins, 33 more than needed. A 12 um lane would hold only 218. The clock
 enters from the south and crosses the lane on vertical layers.
+
+Global placement packs the entry stage's flops and port buffers at the west end of their region, next to the pins.
+Until release 1.1 the hold buffers on the entry inputs spread them out. With the lower hold margins of release 1.2
+those inputs need no hold delay, and global route overflowed there by up to four tracks, so each cell of the entry
+stage keeps four free sites on either side at detailed placement. Hold cells on pass-through paths count as the lane's
+repeaters.
 
 Pins
 ----

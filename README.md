@@ -15,31 +15,27 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Release 1.1, declared at commit 4fa7739.** Both revisions are signed off with the entry-stage lane straps of
-runs/27. A clean clone of 5bf7c71 ran `make signoff RECORD=--record` in an empty build folder (run 27): SIGNOFF PASS
-for the base (csm) and for the top-level I/O revision (csm_eco), and every own check passed. `signoff run --release`,
-where nothing may be open, passed for both levels on the same databases. That commit holds the figures that the run
-wrote into runs/signoff.csv. Every file that `make signoff` reads is the same at 5bf7c71 and at the release commit, except
-runs/signoff.csv as the run rewrote it. The release commit adds only that, records, documents and the hold buffer
-census script, and `make signoff` was not run again on a clone of
-the release commit itself. Against release 1.0 it changes the power grid at the pass-through lane's entry stage (static
-drop 1.78% on VDD and 2.04% on VSS, from 2.42% and 2.58%), adds the revision's clock skew to `make signoff`'s own
-checks, compares every wire in `make eco-change-count`, and adds `make ir-estimate`. runs/27 compares the two
-releases figure by figure, and `make views` and `make views-eco` built both revisions' views in its folder. Until
-the top approves the revision, chip integration takes the base (doc/integration.rst).
+**Release 1.2 (logic power recovery) is not declared yet, and release 1.1 stays the one for integration.** Its flow
+and RTL are on main: hold repair with the kit's hold cells and lower margins, a clock tree without dummy loads, 13
+clock gates on idle register groups, and a core sized again for 52%. Run 29 built them and measured 23.83 mW of
+logic on the base against the goal's 24.0 mW (release 1.1: 26.68 mW), with 975 hold buffers (release 1.1: 3,333).
+Its sign-off and own checks left register skew, three slew pins and the lane check open, and signoff/pending lists
+what is still open on main. The release build from a clean checkout has not been run (runs/28, runs/29).
 
-**Release 1.0, declared at commit 6a5f5e9**, is rebuilt from that commit with `make signoff`. Runs 24 and 26 built
-and signed it off from empty folders (runs/24, runs/26).
+**Release 1.1 is commit 4fa7739** (run 27), and **release 1.0 is commit 6a5f5e9** (runs 24 and 26). Each is rebuilt
+from its commit with `make signoff`. Until the top approves the revision, chip integration takes the base
+(doc/integration.rst).
 
 The flow runs from synthesis to a routed, filled and streamed layout, with scan chains, clock trees, repair at SS and
 FF, and one round of repair on the routed and extracted database. `make eco` builds the revision on the routed base,
 and `make views` and `make views-eco` write the hand-off views of each.
 
-**RTL freeze: declared at commit b924fd1, with one change since.** The peak unit's window read now decodes its
-address a cycle early into one-hot selects (984b35f), for the setup miss of run 13; its commit gives the report
-and the reruns (bench, unit benches, tracking bound, mutants). The rtl, equiv and gatesim checks passed on run 24's
-routed netlist of that RTL, and again on run 27's. From here on, an RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+**RTL freeze: declared at commit b924fd1, with two changes since.** The peak unit's window read decodes its address a
+cycle early into one-hot selects (984b35f), for the setup miss of run 13. Release 1.2 adds 13 clock gates on rarely
+loaded register groups of the register bank, sequencer, transpose buffer and front end (1d3a5b5), for the idle flops
+of run 27's power breakdown, and the core was sized again for 52% starting utilization of that netlist (925d250).
+Each commit gives its reason and the reruns. An RTL change needs a reason from a report, a review or a failing test,
+given in its commit message.
 
 ## Targets and results
 
@@ -54,6 +50,7 @@ revision csm_eco. runs/27 gives release 1.0's figures beside them.
 | Signal slew | 320 ps | base: 301.5 ps at SS (place5488/A), revision: 299.5 ps, 0 pins over; every port behind a buffer; run 13 had 569 ps on 140 pins | same |
 | Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | same (bench) |
 | Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same |
+| Logic power, power_mw - macro_power_mw (own goal of release 1.2) | <= 24.0 mW | release 1.1: 26.68 mW (clock 6.70, sequential 12.01, combinational 7.97); run 29, release 1.2's candidate: 23.83 mW on the base, not a release build | runs/28, runs/29 |
 | FFT samples per cycle | 1 to 2, nearest 50,000 cells | 1 (54,894 cells at one lane against 71,489 at two) | runs/lanes.rst |
 | Cells (ceiling) | 100,000 | 49,955 synthesized (signoff's figure); 54,452 cells on the base's final database by the SLVT check | runs/27 |
 | Starting utilization | 52% | 51.58% on the frozen outline (`make check-utilization`, plan 52% within 0.5) | runs/27 |
@@ -93,8 +90,8 @@ routed run (run 24), and 27 minutes beside run 27's sign-off runs.
 (`make own-checks`: utilization, SLVT share and floorplan of the final database, `clock-skew`, `port-margin`,
 `scan-shift`, `reset-xcheck`, `prove-mutant29`, and for the revision `eco-change-count`, `eco-clock-skew`,
 `check-floorplan-eco`, `eco-port-margin` and `eco-held-wires`),
-the whole `signoff run signoff/csm.toml` and `signoff run signoff/csm_eco.toml`; `RECORD=--record` renews
-runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
+the whole `signoff run signoff/csm.toml` and `signoff run signoff/csm_eco.toml`, each on `SIGNOFF_THREADS` (8);
+`RECORD=--record` renews runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
 without access) has its nets' wires destroyed before the next; in runs 24 and 27 the first attempt routed clean.
 `make views` and `make views-eco` build the hand-off views of each revision into build/views (doc/integration.rst).
 In run 27 an empty folder reached the base's GDS in 1 h 36 min (detailed routing 24 minutes on 12 threads,
@@ -102,6 +99,15 @@ In run 27 an empty folder reached the base's GDS in 1 h 36 min (detailed routing
 4 h 15 min, with the two `--release` runs and the views beside it. The own checks cover only what the command does not measure, and each was seen to
 fail on a bad input (runs/own_checks.rst). A build folder's keys hold its path, so a folder is
 always built with the same `BUILD`.
+
+`make power-breakdown` splits the power that a sign-off run measured into units, classes of cell (tree buffers,
+clock gates, flops behind a gate and without one, hold buffers by the pins their chains end on, other logic) and
+clock gates with their enable shares, from that run's power table, activity and report (`BREAKDOWN_DATABASE`,
+`BREAKDOWN_SIGNOFF_DIR`; runs/power_breakdown_27.txt). `make power-estimate` gives a database before sign-off the
+activity of an earlier sign-off run (`POWER_DATABASE`, `POWER_ACTIVITY`, `POWER_PARASITICS` placement, global_route
+or a SPEF file) and prints its logic power at TT. Clock gates that the activity does not know take their enable
+shares from `POWER_GATE_SHARES` (tests/cases/gate_shares_1_2.txt). On run 27's final database and SPEF it gave
+26.685 mW against the sign-off's 26.681 mW, and 27.76 mW on that run's global route (runs/28).
 
 `make ir-estimate` judges a power grid before routing. It reads a placed database (`IR_DATABASE`, by default
 build/csm/place.odb) and an earlier sign-off run's folder (`IR_TABLE`, by default build/signoff/csm, which `make
@@ -122,8 +128,20 @@ starts empty.
 
 ## Open
 
-Nothing of the sign-off is open: signoff/pending is empty. What is left, with its reason:
+Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending lists the misses of run 29 that the
+fixes on main have not yet been run against. What else is left, with its reason:
 
+- The release build of 1.2 (`make signoff RECORD=--record` from a clean checkout, then `signoff run --release` from
+  the commit that holds its record) has not been run, and neither has the second DRC draw (`--only drc --seed 2`)
+  on its GDS.
+- Run 29's base measured 23.83 mW of logic, 0.17 mW under the goal. The tracker (666 idle flops, 0.90 mW) is not
+  gated: its locked unit bench connects it with `.*`, and no enable formed at the top gives it every edge on which
+  its registers change. A second set of gates for the peak unit's datapath and the result output was written and
+  reviewed but not applied (runs/29).
+- Mutant survivor: the register bank's `read_gate` enable stuck at 1 is seen only as a STATUS read whose count
+  changes during the access, which the locked bench does not make (doc/design_review.rst, C1).
+- `make lint-control` no longer finds the clock gate wrapper, since its file list is in the locked
+  tb/unit/control.mk (C2).
 - Review findings R3, R9, R10, R13, R14 and R15 were not shown failing on a broken copy (runs/14 gives why for each).
 - Mutant 29 survives the bench; it is proved equivalent at one lane in normal operation only (runs/mutants.rst).
 - The command's DRC ran its deck on 90 of the die's 450 windows, as it draws them; 34,993 markers in 16 rules that
@@ -135,14 +153,16 @@ Nothing of the sign-off is open: signoff/pending is empty. What is left, with it
 - The static IR figures rest on an assumed bump array and on the command's macro power, which adds the
   specification's macro power to each macro's Liberty power (58.6 mW for the macros where the specification gives
   27 mW), so they are pessimistic against the specification (doc/integration.rst). The command's power note says
-  glitch power is left out. The worst points now lie at the core's west edge, on hold buffers of the entry stage's
-  inputs (x = 1.86 um), west of the first lane strap; that was not worked on.
-- 3,333 hold buffers (6.1% of the cells) remain, more than half of them on scan-input chains (runs/27). The hold
-  repair was not changed in this release.
+  glitch power is left out. Release 1.1's worst points lie at the core's west edge, on hold buffers of the entry stage's
+  inputs (x = 1.86 um). Run 29 has none there: its worst VDD point (2.24%) is an output buffer of the exit pins at
+  (288.6, 1.9) um and its worst VSS point (1.55%) is at the window memory, both under review finding R15's 2.5%, so
+  the grid was not changed.
+- Release 1.1 has 3,333 hold buffers (6.1% of the cells), more than half of them on scan-input chains (runs/27).
+  Run 29 has 975 hold cells (1.9%).
 - `make eco-change-count` and the command both count 1,060 nets routed again on run 27. On release 1.0's databases
   the script counts 1,060 where the command counted 1,059; that one net was not found (runs/own_checks.rst).
 - The detailed router prints other violation counts per iteration from run to run on the same inputs (runs 23, 24
   and 26), while its routed result is the same byte for byte (runs/26, and run 27 against run 25's trial). Why the
   counts differ was not traced.
-- `make signoff` ran on a clean clone of 5bf7c71, not of the release commit, whose only other changes are records,
-  documents and the census script.
+- Release 1.1's `make signoff` ran on a clean clone of 5bf7c71, not of the release commit, whose only other changes
+  are records, documents and the census script.
