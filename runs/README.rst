@@ -121,6 +121,20 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     entry-stage half-pitch
     straps, both levels
     signed off
+28  global route, flow for  --      --        --     84 (GR)  --    --       --     --    1     9393da9 without
+    power on 1.1's RTL,                                                                         the entry padding
+    stopped (GRT-0116)
+28  clock tree, new gates   --      --        --     --       --    --       --     --    1     5f00362
+    and core, 890 trim
+    buffers, stopped
+28  global route, stopped   --      --        --     --       --    --       --     --    1     3db6e45
+    (signal 11 in power
+    recovery)
+29  GDS, resumed at global  +32.4   0.0       +3.2   0 (GR)   0     21,174   50,605 54%   1     3db6e45 with the
+    route, no power                                                                             recovery call
+    recovery, both levels                                                                       taken out
+    FAIL on slew and
+    record
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -164,6 +178,8 @@ Record                         Decision
 25_lane_half_pitch.rst         Half-pitch lane straps for the entry stage's IR drop.
 26_clean_checkout_signoff.rst  make signoff on a clean checkout; the release bars.
 27_release_1_1.rst             Release 1.1: entry-stage half-pitch straps, both levels signed off.
+28_power_trials.rst            Power breakdown and the means chosen; hold margins; trials before the build.
+29_power_build.rst             Release 1.2 candidate built and signed off beside the recipe.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
