@@ -90,7 +90,7 @@ $(BUILD_DIR)/global_place.key: $(BUILD_DIR)/pdn.odb FORCE
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/global_place.odb FORCE
 	$(call key,place,$< flow/place.tcl $(PLACE_COMMON))
 
-ROUTE_COMMON := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/lane.tcl flow/hold.tcl constraints/func.sdc
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/lane.tcl flow/hold.tcl flow/clock_groups.tcl constraints/func.sdc
 
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.odb FORCE
 	$(call key,cts,$< flow/cts.tcl $(ROUTE_COMMON))
@@ -198,7 +198,7 @@ $(ECO_DIR)/detail_route.key: $(ECO_DIR)/global_route.odb FORCE
 	$(call key,eco detail_route threads $(ROUTE_THREADS),$< $(BUILD_DIR)/final.odb eco/detail_route.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/final.key: $(ECO_DIR)/route.odb FORCE
-	$(call key,eco final,$< eco/final.tcl $(ECO_COMMON))
+	$(call key,eco final,$< eco/final.tcl eco/electrical.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/gds.key: $(ECO_DIR)/final.odb scripts/stream_gds.sh FORCE
 	$(call key,eco gds,$(ECO_DIR)/final.def scripts/stream_gds.sh)
@@ -223,6 +223,7 @@ $(ECO_DIR)/route.odb: $(ECO_DIR)/detail_route.key | $(LIBERTY)
 	echo "DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts, nets in $(ECO_DIR)/route_retry_nets.txt"; exit 1
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.key | $(LIBERTY)
+	$(call run_eco,electrical,$(OPENROAD) eco/electrical.tcl)
 	$(call run_eco,final,$(OPENROAD) eco/final.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.key
@@ -357,14 +358,18 @@ own-checks: check-utilization check-slvt-final check-floorplan-final clock-skew 
   eco-change-count eco-clock-skew check-floorplan-eco eco-port-margin eco-held-wires
 
 # The whole sign-off on the routed design; RECORD=--record renews runs/signoff.csv.
-# The two sign-off runs come after every flow stage, so they take more threads.
 RECORD ?=
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 7
 # Every part always runs, and any failing fails the target
+# The base's sign-off runs beside the revision's build and the own checks, at
+# SIGNOFF_THREADS next to the revision's route at ROUTE_THREADS
 signoff: $(BUILD_DIR)/final.gds FORCE
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN) \
+	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 & base=$$!; \
 	$(MAKE) eco; build=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN); whole=$$?; \
+	wait $$base; whole=$$?; tail -5 $(SIGNOFF_DIR)/$(DESIGN).log; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(RECORD) --out $(SIGNOFF_DIR)/$(DESIGN)_eco; eco=$$?; \
 	echo "ECO build exit $$build, own checks exit $$own, signoff exit $$whole, ECO signoff exit $$eco"; \
 	test $$build -eq 0 -a $$own -eq 0 -a $$whole -eq 0 -a $$eco -eq 0

@@ -661,6 +661,14 @@ Every group of registers below one gate or one leaf buffer whose earliest regist
 latest register gets a BUFx4 in front of its gate or leaf buffer, in up to four passes. A buffer that would make its
 group later than the latest register is taken out again.
 
+That trim works on placement estimates of the clock wires, and in run 29 the register bank and sequencer groups behind
+release 1.2's gates came out of routing 35 to 45 ps earlier than the estimate, at 280 to 293 ps against registers up to
+345.3 ps at SS (register skew 65.3 ps). The route repair therefore trims once more on the extracted route: every group
+whose earliest register is more than 54 ps ahead of the latest register, and whose latest register is at least 25 ps
+ahead of it, gets one more BUFx4 in front of its gate or leaf buffer (``route_clock_trim_window`` and
+``route_clock_trim_delay`` in flow/settings.tcl; route_extract.tcl lists the groups in ``clock_trim.txt``). The hold,
+setup and slew repairs that follow on the extracted route see the new clock.
+
 The tree is built without the builder's default non-default rule (double spacing on every tree net). With that rule
 the global router counted each trunk as two tracks, the gated trunks of the window store met in the 14 um channel
 between the third bank pair, and one trunk was sent round the east bank to the north edge (380 um against a pin
@@ -922,6 +930,13 @@ Repair runs in a session of its own on the global-route estimate of the revision
 whose pins the revision moved may be repaired. Every other net and cell is dont_touch, flops are never resized and
 the clock tree is left alone, because a miss outside the pass-through belongs to the base and must be fixed there, in
 both revisions at once. The stage stops if a net or cell outside that region has changed.
+
+The revision's route also runs new wires beside held ones, and a held wire gains coupling capacitance that no repair of
+the revision sees. In run 29 the lane's net from ``u_pass_through/_0940_`` (an INVx2 driving 140 um of M6) went from
+30.5 fF in the base to 40.0 fF, and the slew at ``place5426/A`` from 247 to 333 ps at SS against the libraries' 320 ps.
+Before fill, eco/electrical.tcl therefore extracts the routed revision in a session of its own and lists the driver of
+every pin over 310 ps at SS or FF; eco/final.tcl swaps each to its SLVT twin, which has the same footprint and pins, so
+no cell moves and no wire changes. A swapped cell counts as resized in the change count.
 
 Budgets
 -------

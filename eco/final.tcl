@@ -1,7 +1,25 @@
-# Fill, final database, DEF and netlist of the revision, and its extracted
-# timing at both corners
+# Slew swaps, fill, final database, DEF and netlist of the revision, and its
+# extracted timing at both corners
 source [file join [file dirname [info script]] open.tcl]
 read_db $eco_dir/route.odb
+
+# Drivers that eco/electrical.tcl listed for their SLVT twins: same footprint
+# and pins, so no cell moves and no wire changes
+set block [ord::get_db_block]
+set stream [open $eco_dir/slew_swaps.txt]
+set swapped 0
+while {[gets $stream line] >= 0} {
+  lassign $line name twin
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $twin]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "slew_swaps.txt: no instance $name or master $twin"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $stream
+puts "ECO electrical: $swapped drivers swapped to their SLVT twins"
 
 set flavour_fill_cells {}
 foreach flavour {L SL R} {

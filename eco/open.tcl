@@ -4,6 +4,9 @@ source [file join $flow_dir checks.tcl]
 set eco_dir $::env(ECO_DIR)
 set eco_sdc [file normalize [file join [file dirname [info script]] func.sdc]]
 file mkdir $eco_dir
+# Pins over this slew at either corner after the revision's route get their
+# driver's SLVT twin (eco/electrical.tcl), 10 ps inside the libraries' 320 ps
+set eco_slew_target 310
 
 proc set_layer_resistances {} {
   source $::platform_dir/setRC.tcl

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir lane.tcl]
+source [file join $flow_dir clock_groups.tcl]
 read_db $build_dir/place.odb
 
 set block [ord::get_db_block]
@@ -204,66 +205,6 @@ detailed_placement
 # of its gate or leaf buffer, a pass at a time, and is legalised with the
 # rest of the tree held. The buffer is taken out again where it makes the
 # group later than the latest register was, so the late side never moves.
-proc register_groups {} {
-  set block [ord::get_db_block]
-  set groups {}
-  set gate_of {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match fakeram* [get_property $cell ref_name]]} continue
-    set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
-    set leaf_net [$iterm getNet]
-
-    # Nearest clock gate above, remembered by net
-    set net $leaf_net
-    set seen {}
-    set gate ""
-    while {$net ne "NULL"} {
-      if {[dict exists $gate_of $net]} {
-        set gate [dict get $gate_of $net]
-        break
-      }
-      lappend seen $net
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gate $inst
-        break
-      }
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-    }
-    foreach net $seen {
-      dict set gate_of $net $gate
-    }
-
-    if {$gate ne ""} {
-      set key [list before $gate]
-    } else {
-      set driver [[$leaf_net getFirstOutput] getInst]
-      set only_registers 1
-      foreach load [$leaf_net getITerms] {
-        if {![$load isInputSignal]} continue
-        set load_inst [$load getInst]
-        set register [expr {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[$load_inst getMaster] getName]]}]
-        if {!$register && ![string match clkload* [$load_inst getName]]} {
-          set only_registers 0
-          break
-        }
-      }
-      if {$only_registers} {
-        set key [list before $driver]
-      } else {
-        set key [list behind $leaf_net]
-      }
-    }
-    dict lappend groups $key [list $iterm $pin [get_property $pin arrival_max_rise]]
-  }
-  return $groups
-}
-
 proc latest {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }

@@ -2,7 +2,7 @@
 
 # Cells added in the lane join the region they stand in, or else the stage they
 # hang from: a walk along the pass-through from its input ports and lane cells,
-# through buffers, inverters and hold cells only.
+# through buffers and inverters only.
 proc lane_group_at {inst fallback} {
   set block [ord::get_db_block]
   if {[$inst isPlaced]} {
@@ -43,7 +43,7 @@ proc adopt_lane_cells {} {
     dict set seen $net 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|HB[1-4]xp67)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
       if {[$inst getGroup] eq "NULL"} {
         set group [lane_group_at $inst $stage]
         [$block findGroup $group] addInst $inst

@@ -115,6 +115,67 @@ dict for {leaf_net iterms} $far_registers {
 global_connect
 puts "Clock split: [dict size $far_registers] leaves, [llength $split_buffers] buffers added"
 
+# Register groups ahead of the rest on the extracted route (route_extract.tcl
+# chooses them): each gets one of the tree stage's trim buffers in front of
+# its gate or leaf buffer, or between its leaf net and its registers. The
+# buffer starts at the gate's or the registers' place and is legalised with
+# the repair's new cells; the nets that it changes are routed again below,
+# and the repairs that follow see the new clock.
+lassign $clock_trim_buffer trim_name trim_input trim_output
+set trim_master [[ord::get_db] findMaster $trim_name]
+set trim_count 0
+set stream [open $build_dir/clock_trim.txt]
+while {[gets $stream line] >= 0} {
+  lassign $line where name
+  if {$where eq "before"} {
+    set target [$block findInst $name]
+    if {$target eq "NULL"} {
+      error "clock_trim.txt names $name, which is not an instance"
+    }
+    set input [$target findITerm [expr {[string match ICG* [[$target getMaster] getName]] ? "CLK" : "A"}]]
+    set moved [list $input]
+    set source [$input getNet]
+    lassign [$target getLocation] x y
+  } elseif {$where eq "behind"} {
+    set source [$block findNet $name]
+    if {$source eq "NULL"} {
+      error "clock_trim.txt names $name, which is not a net"
+    }
+    set moved {}
+    set x 0
+    set y 0
+    foreach iterm [$source getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend moved $iterm
+      }
+    }
+    foreach iterm $moved {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $moved]}]
+      set y [expr {$y + $pin_y / [llength $moved]}]
+    }
+  } else {
+    error "clock_trim.txt: unknown line '$line'"
+  }
+  set buffer [odb::dbInst_create $block $trim_master "clkbuf_route_trim_$trim_count"]
+  set net [odb::dbNet_create $block "clk_route_trim_$trim_count"]
+  $net setSigType CLOCK
+  [$buffer findITerm $trim_input] connect $source
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm $trim_output] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr trim_count
+}
+close $stream
+global_connect
+puts "Route clock trim: $trim_count groups delayed"
+
 # Routed nets keep the parasitics extracted in a session of its own, and nets
 # that repair changes fall back to placement estimates. Extraction reorders
 # the wires in the database, and a detailed route in the same session then

@@ -32,3 +32,13 @@ puts [format "Route repair after: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, slew %
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
+# The registers' clock arrivals on the new route, for the trim above
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+puts [format "Route repair after: clk registers %.1f to %.1f ps at the slow corner" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

@@ -106,6 +106,11 @@ set macro_clock_wire_cost 0.2
 set clock_trim_buffer {BUFx4_ASAP7_75t_L A Y}
 set clock_trim_window 40
 set clock_trim_passes 4
+# The route repair trims again on the extracted wires: groups that start more
+# than this window ahead of the latest register, and end at least the delay
+# ahead of it, get one trim buffer (ps at SS)
+set route_clock_trim_window 54
+set route_clock_trim_delay 25
 # The builder's dummy loads balance the tree with cells that toggle at the
 # clock rate and drive nothing; the trim above does the balancing instead
 set clock_dummy_loads 0
