@@ -124,6 +124,11 @@ puts "Clock split: [dict size $far_registers] leaves, [llength $split_buffers] b
 lassign $clock_trim_buffer trim_name trim_input trim_output
 set trim_master [[ord::get_db] findMaster $trim_name]
 set trim_count 0
+# Each buffer put in front of a gate or leaf buffer takes over that cell's
+# input pin on the routed source net and stands where that cell stands, so
+# the extracted network of the source net is read with the buffer's input in
+# place of the cell's (see the parasitics below)
+set trim_pins {}
 set stream [open $build_dir/clock_trim.txt]
 while {[gets $stream line] >= 0} {
   lassign $line where name
@@ -160,6 +165,9 @@ while {[gets $stream line] >= 0} {
     error "clock_trim.txt: unknown line '$line'"
   }
   set buffer [odb::dbInst_create $block $trim_master "clkbuf_route_trim_$trim_count"]
+  if {$where eq "before"} {
+    dict set trim_pins $name [list [[$input getMTerm] getName] "clkbuf_route_trim_$trim_count" $trim_input]
+  }
   set net [odb::dbNet_create $block "clk_route_trim_$trim_count"]
   $net setSigType CLOCK
   [$buffer findITerm $trim_input] connect $source
@@ -183,8 +191,51 @@ puts "Route clock trim: $trim_count groups delayed"
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 estimate_parasitics -placement
+# The clock trim's buffers are not in the extraction. Read as it is, the SPEF
+# leaves a trimmed source net without a node for the buffer's input, and the
+# repair then saw no wire delay ahead of the buffer: on run 29's route a
+# trimmed leaf's clock read 6 ps early at FF and two hold paths into it ended
+# at -2.5 and -0.1 ps once routed. The copy read here names the buffer's input
+# at the node of the pin that it took over.
+proc spef_with_trim_pins {source target trim_pins} {
+  set plain {}
+  dict for {name entry} $trim_pins {
+    dict set plain [string map {\\ {}} $name] $entry
+  }
+  set input [open $source]
+  set output [open $target w]
+  set replacements {}
+  set in_map 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*[0-9]+) (.+)$} $line -> key name]} {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $plain $name]} {
+        lassign [dict get $plain $name] pin buffer buffer_pin
+        lappend replacements "$key:$pin" "$buffer:$buffer_pin"
+      }
+    } elseif {$in_map && [string trim $line] ne ""} {
+      set in_map 0
+    }
+    if {!$in_map && [llength $replacements]} {
+      set line [string map $replacements $line]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {[llength $replacements] != 2 * [dict size $trim_pins]} {
+    error "route repair: [expr {[llength $replacements] / 2}] of the [dict size $trim_pins] trimmed cells found in the SPEF's name map"
+  }
+}
+set spef $build_dir/route_repair_before.spef
+if {[dict size $trim_pins]} {
+  set spef $build_dir/route_repair_trimmed.spef
+  spef_with_trim_pins $build_dir/route_repair_before.spef $spef $trim_pins
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route_repair_before.spef
+  read_spef -corner $corner $spef
 }
 
 proc report_round {report stage} {
