@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir lane.tcl]
 source [file join $flow_dir hold.tcl]
+source [file join $flow_dir clock_groups.tcl]
 read_db $build_dir/route.odb
 
 set block [ord::get_db_block]
@@ -129,6 +130,7 @@ set trim_count 0
 # the extracted network of the source net is read with the buffer's input in
 # place of the cell's (see the parasitics below)
 set trim_pins {}
+set trim_heads {}
 set stream [open $build_dir/clock_trim.txt]
 while {[gets $stream line] >= 0} {
   lassign $line where name
@@ -167,6 +169,9 @@ while {[gets $stream line] >= 0} {
   set buffer [odb::dbInst_create $block $trim_master "clkbuf_route_trim_$trim_count"]
   if {$where eq "before"} {
     dict set trim_pins $name [list [[$input getMTerm] getName] "clkbuf_route_trim_$trim_count" $trim_input]
+    lappend trim_heads $name
+  } else {
+    lappend trim_heads "clkbuf_route_trim_$trim_count"
   }
   set net [odb::dbNet_create $block "clk_route_trim_$trim_count"]
   $net setSigType CLOCK
@@ -253,6 +258,31 @@ proc report_round {report stage} {
   close $stream
 }
 
+
+# The trimmed groups' clock still reads a few ps off once its new nets are
+# routed: with the copy above, one hold path into a trimmed leaf of run 29's
+# route ended at -0.1 ps after the 3 ps margin's repair. The registers of the
+# trimmed groups get route_clock_trim_hold_margin more hold uncertainty than
+# the SDC's for this session's repairs (a pin's uncertainty replaces the
+# clock's in OpenSTA). The database carries none of it.
+set sdc_stream [open [file normalize [file join $flow_dir .. constraints func.sdc]]]
+set sdc_text [read $sdc_stream]
+close $sdc_stream
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text -> sdc_hold_uncertainty]} {
+  error "route repair: no hold uncertainty for all clocks in constraints/func.sdc"
+}
+set trimmed_clock_pins {}
+dict for {key entries} [register_groups] {
+  if {[lindex $key 0] ne "before" || [lsearch -exact $trim_heads [[lindex $key 1] getName]] < 0} continue
+  foreach entry $entries {
+    lappend trimmed_clock_pins [lindex $entry 1]
+  }
+}
+if {[llength $trimmed_clock_pins]} {
+  set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $route_clock_trim_hold_margin}] $trimmed_clock_pins
+}
+puts [format "Route clock trim: %d registers behind %d trimmed groups at %.1f ps of hold uncertainty" \
+  [llength $trimmed_clock_pins] [llength $trim_heads] [expr {$sdc_hold_uncertainty + $route_clock_trim_hold_margin}]]
 
 set report $build_dir/route_repair_timing.txt
 file delete $report

@@ -111,6 +111,9 @@ set clock_trim_passes 4
 # ahead of it, get one trim buffer (ps at SS)
 set route_clock_trim_window 54
 set route_clock_trim_delay 25
+# and the trimmed groups' registers take this much more hold uncertainty in the
+# route repair's own repairs (ps)
+set route_clock_trim_hold_margin 5
 # The builder's dummy loads balance the tree with cells that toggle at the
 # clock rate and drive nothing; the trim above does the balancing instead
 set clock_dummy_loads 0
