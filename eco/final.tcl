@@ -2,6 +2,7 @@
 # extracted timing at both corners
 source [file join [file dirname [info script]] open.tcl]
 read_db $eco_dir/route.odb
+check_wires
 
 # Drivers that eco/electrical.tcl listed for their SLVT twins: same footprint
 # and pins, so no cell moves and no wire changes

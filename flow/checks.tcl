@@ -69,3 +69,19 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Every signal and clock net with two terminals or more has a wire: the
+# detailed router skips a net without guides and says nothing
+proc check_wires {} {
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  if {[llength $unwired]} {
+    error "[llength $unwired] nets without a wire: [lrange $unwired 0 19]"
+  }
+}

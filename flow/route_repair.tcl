@@ -46,6 +46,13 @@ proc cell_states {} {
 set before [net_pins]
 set cells_before [cell_states]
 
+# The incremental global route starts ahead of every edit, the clock leaf
+# split and trim below included, so that it routes each new net. Started
+# after them, it left three trim nets whose pins share a global-route cell
+# without guides, and so without wires, in run 30 (the detailed router
+# routes only nets with guides).
+global_route -start_incremental
+
 # Clock leaves whose registers lie in two macro channels
 # The tree builder hung registers of one window store entry from both sides of
 # a transpose macro on one leaf, 72 um from its buffer, and the far registers
@@ -293,7 +300,6 @@ report_round $report start
 # freed for it, since the resizer leaves a net under case analysis alone and
 # three scan enable pins of the window store ended 0.3 ps over the limit
 # (runs/29).
-global_route -start_incremental
 set routed_slew_margin 5
 set mode_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $mode_ports

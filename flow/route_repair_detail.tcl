@@ -7,6 +7,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_supplies
+
+check_wires
 write_db $build_dir/route_repair.odb
 
 # Timing on the new route
