@@ -19,7 +19,7 @@ RTL_FILES := rtl/csm_pkg.sv $(filter-out rtl/csm_pkg.sv,$(sort $(wildcard rtl/*.
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR LIB_DIR THREADS PLACE_THREADS ROUTE_THREADS DETAIL_ROUTE_THREADS
 
-.PHONY: views views-eco eco eco-change-count eco-clock-skew ir-estimate power-breakdown power-estimate eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
+.PHONY: release-inputs views views-eco eco eco-change-count eco-clock-skew ir-estimate power-breakdown power-estimate eco-held-wires prove-mutant29 check-floorplan-eco eco-port-margin unit clock-skew port-margin check-floorplan-final check-slvt-final own-checks routed-picture signoff all synth scan floorplan pdn global_place place cts stitch repair global_route detail_route route_repair final gds picture checks signoff-function check-utilization check-slvt check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -293,6 +293,20 @@ BREAKDOWN_REPORT ?= $(BUILD_DIR)/power_breakdown.txt
 
 power-breakdown: $(BREAKDOWN_DATABASE)
 	DATABASE=$< SIGNOFF_DIR=$(BREAKDOWN_SIGNOFF_DIR) REPORT=$(BREAKDOWN_REPORT) $(OPENROAD) scripts/power_breakdown.tcl
+
+# The reports that scripts/release_table.py reads beside the sign-off runs'
+# own, for both levels of a build folder whose make signoff has run. It has
+# no prerequisites, so it never rebuilds a stage: a missing database or
+# sign-off folder stops the scripts.
+release-inputs:
+	for level in $(DESIGN) $(DESIGN)_eco; do \
+	  DATABASE=$(BUILD)/$$level/final.odb REPORT=$(BUILD)/$$level/hold_census.txt \
+	    $(OPENROAD) scripts/hold_buffer_census.tcl > /dev/null || exit 1; \
+	  DATABASE=$(BUILD)/$$level/final.odb $(OPENROAD) scripts/vt_shares.tcl | grep '^VT shares' \
+	    > $(BUILD)/$$level/vt_shares.txt || exit 1; \
+	  DATABASE=$(BUILD)/$$level/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR)/$$level \
+	    REPORT=$(BUILD)/$$level/power_breakdown.txt $(OPENROAD) scripts/power_breakdown.tcl > /dev/null || exit 1; \
+	done
 
 # Logic power of a database at TT before sign-off, for judging a change at
 # placement or global route. The activity is an earlier sign-off run's
