@@ -667,7 +667,11 @@ release 1.2's gates came out of routing 35 to 45 ps earlier than the estimate, a
 whose earliest register is more than 54 ps ahead of the latest register, and whose latest register is at least 25 ps
 ahead of it, gets one more BUFx4 in front of its gate or leaf buffer (``route_clock_trim_window`` and
 ``route_clock_trim_delay`` in flow/settings.tcl; route_extract.tcl lists the groups in ``clock_trim.txt``). The hold,
-setup and slew repairs that follow on the extracted route see the new clock.
+setup and slew repairs that follow on the extracted route see the new clock. The route repair reads the extraction
+with each new buffer's input at the node of the pin that it took over, and gives the registers of the trimmed groups
+5 ps more hold uncertainty than the SDC's in its own repairs, since their clock still read about 3 ps off before its
+new nets were routed (runs/30). Its incremental global route starts ahead of the trim, so that the new nets get
+guides, and the stage stops on any net of two terminals or more that ends without a wire.
 
 The tree is built without the builder's default non-default rule (double spacing on every tree net). With that rule
 the global router counted each trunk as two tracks, the gated trunks of the window store met in the 14 um channel

@@ -135,6 +135,13 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     recovery, both levels                                                                       taken out
     FAIL on slew and
     record
+30  GDS, three trim nets    +32.4   0.0       +3.2   0 (GR)   0     21,189   50,746 54%   1     7955b94
+    unrouted; revision
+    stopped (EST-0005)
+31  GDS of both levels and  +32.4   0.0       +3.2   0 (GR)   0     21,189   50,746 54%   1     8ac6abd
+    own checks; sign-off
+    runs ended with the
+    session
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -180,6 +187,7 @@ Record                         Decision
 27_release_1_1.rst             Release 1.1: entry-stage half-pitch straps, both levels signed off.
 28_power_trials.rst            Power breakdown and the means chosen; hold margins; trials before the build.
 29_power_build.rst             Release 1.2 candidate built and signed off beside the recipe.
+30_route_trim.rst              Clock trim on the extracted route; runs 30 and 31, release builds not finished.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.

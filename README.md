@@ -17,10 +17,12 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 **Release 1.2 (logic power recovery) is not declared yet, and release 1.1 stays the one for integration.** Its flow
 and RTL are on main: hold repair with the kit's hold cells and lower margins, a clock tree without dummy loads, 13
-clock gates on idle register groups, and a core sized again for 52%. Run 29 built them and measured 23.83 mW of
-logic on the base against the goal's 24.0 mW (release 1.1: 26.68 mW), with 975 hold buffers (release 1.1: 3,333).
-Its sign-off and own checks left register skew, three slew pins and the lane check open, and signoff/pending lists
-what is still open on main. The release build from a clean checkout has not been run (runs/28, runs/29).
+clock gates on idle register groups, a core sized again for 52%, and a second clock trim on the extracted route. Run 29
+measured 23.83 mW of logic on the base against the goal's 24.0 mW (release 1.1: 26.68 mW), with 975 hold buffers
+(release 1.1: 3,333). Run 30, the first release build from a clean checkout, stopped at the revision on three trim
+nets that the route repair had left unrouted. Run 31, the release build of 8ac6abd, reached GDS on both levels with
+the own checks passing so far (register skew 54.2 ps at SS, 1,008 hold cells, an estimate of 23.86 mW of logic), but
+its sign-off runs were ended with this session, so it is not a release either (runs/30).
 
 **Release 1.1 is commit 4fa7739** (run 27), and **release 1.0 is commit 6a5f5e9** (runs 24 and 26). Each is rebuilt
 from its commit with `make signoff`. Until the top approves the revision, chip integration takes the base
@@ -90,8 +92,8 @@ routed run (run 24), and 27 minutes beside run 27's sign-off runs.
 (`make own-checks`: utilization, SLVT share and floorplan of the final database, `clock-skew`, `port-margin`,
 `scan-shift`, `reset-xcheck`, `prove-mutant29`, and for the revision `eco-change-count`, `eco-clock-skew`,
 `check-floorplan-eco`, `eco-port-margin` and `eco-held-wires`),
-the whole `signoff run signoff/csm.toml` and `signoff run signoff/csm_eco.toml`, each on `SIGNOFF_THREADS` (8);
-`RECORD=--record` renews runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
+the whole `signoff run signoff/csm.toml` beside the revision's build and the own checks, and then `signoff run
+signoff/csm_eco.toml`, each on `SIGNOFF_THREADS` (7); `RECORD=--record` renews runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
 without access) has its nets' wires destroyed before the next; in runs 24 and 27 the first attempt routed clean.
 `make views` and `make views-eco` build the hand-off views of each revision into build/views (doc/integration.rst).
 In run 27 an empty folder reached the base's GDS in 1 h 36 min (detailed routing 24 minutes on 12 threads,
@@ -128,12 +130,13 @@ starts empty.
 
 ## Open
 
-Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending lists the misses of run 29 that the
-fixes on main have not yet been run against. What else is left, with its reason:
+Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending is empty: the misses of run 29 (register
+skew, four slew pins, the lane check) have fixes on main that were tried on run 29's route (runs/30), but no release
+build has yet been signed off with them. What else is left, with its reason:
 
 - The release build of 1.2 (`make signoff RECORD=--record` from a clean checkout, then `signoff run --release` from
-  the commit that holds its record) has not been run, and neither has the second DRC draw (`--only drc --seed 2`)
-  on its GDS.
+  the commit that holds its record) has not finished: run 30 stopped at the revision, and run 31's sign-off runs
+  were ended with this session. Neither has the second DRC draw (`--only drc --seed 2`) run on 1.2's GDS.
 - Run 29's base measured 23.83 mW of logic, 0.17 mW under the goal. The tracker (666 idle flops, 0.90 mW) is not
   gated: its locked unit bench connects it with `.*`, and no enable formed at the top gives it every edge on which
   its registers change. A second set of gates for the peak unit's datapath and the result output was written and
