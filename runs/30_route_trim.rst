@@ -231,8 +231,9 @@ lane) and of the revision, register skew at SS and FF on both levels (54.2 ps,
 the base's port margins (243.5 and 348.3 ps at 355 ps; 138.5 and 258.3 ps at
 the revision's 460 and 445 ps), ``scan-shift`` (16 chains, 11,205 flops),
 ``reset-xcheck``, ``prove-mutant29`` and the revision's change count (771 of
-50,756, 1.52%: 770 moved and the one swapped driver). The revision's port
-margins and held wires were running.
+50,756, 1.52%: 770 moved and the one swapped driver), and the revision's
+port margins (140.0 and 232.6 ps at 460 and 445 ps). The revision's held-wire
+check was running.
 
 The session closed at that point, and the stop ended the run: the base's
 sign-off run (started beside the revision's build) and the revision's had
