@@ -80,7 +80,7 @@ $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/scan.odb FORCE
 	$(call key,floorplan,$< flow/floorplan.tcl $(FLOW_COMMON))
 
 $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call key,pdn,$< flow/pdn.tcl $(FLOW_COMMON))
+	$(call key,pdn,$< flow/pdn.tcl flow/edge_straps.tcl $(FLOW_COMMON))
 
 PLACE_COMMON := $(FLOW_COMMON) flow/checks.tcl flow/lane.tcl constraints/func.sdc
 

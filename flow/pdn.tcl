@@ -45,6 +45,12 @@ add_pdn_connect -grid macros -layers [list M4 $strap_layer]
 
 pdngen
 
+# East edge straps, ahead of the lane straps so that those widen them too
+source [file join [file dirname [info script]] edge_straps.tcl]
+if {$edge_straps} {
+  puts "Edge straps: [add_edge_straps]"
+}
+
 # Lane straps
 # The lane has no mesh above it, so its cells draw through the M5 straps alone, and
 # the stages at its ends dropped over 4% in run 13. There each strap is widened away

@@ -64,6 +64,9 @@ set lane_strap_regions {lane_entry lane_exit}
 set lane_strap_mesh_rows 1
 # Half-pitch straps between the wide ones, at the entry stage only
 set lane_half_pitch_regions {lane_entry}
+# A net whose last strap ends over half a pitch short of the core's east edge
+# gets one more strap there (flow/edge_straps.tcl), 0 to leave it out
+set edge_straps 1
 # Second VSS stripe in each 6 um gap of the M8 mesh, at the deck's 2.0 um maximum
 set ground_stripe_width 2.0
 
