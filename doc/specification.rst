@@ -798,6 +798,17 @@ each rail, V5 to V7 under the M8 row). The regions that get twins are listed in 
 region has none, because there the twins would cover slots that the revision's south-edge pins need between the
 supply shapes, and its own worst drop was 11.4 mV (1.6%) in run 24.
 
+The straps start 1.08 um from the core's west edge and repeat every 5.4 um, so where a net's last strap falls
+depends on the core's width. On the 289.332 um core of releases 1.0 and 1.1 the last VDD strap lay 1.9 um from the
+east edge. On release 1.2's 287.334 um core that place is outside the core, the last VDD strap is 5.2 um from the
+edge while VSS keeps one at it, and the revision's exit buffers in the south-east corner dropped 18.6 mV (2.66%) on
+VDD in run 32. So a net whose last strap ends more than half a pitch short of the east edge gets one more strap
+(``edge_straps`` in the settings, flow/edge_straps.tcl): a copy of its last strap moved as far east as fits inside the
+core and at the strap spacing from the other net's last strap, with copies of the last strap's vias outside the
+macros, and its M8 stripes stretched to it. It comes before the lane straps, so in the exit region it is widened like
+the others. On run 32's routed revision with the strap added in a scratch session, ``scripts/ir_estimate.tcl`` gives
+2.01% against 2.65% without it (runs/32).
+
 VSS has a second M8 stripe in each gap of the mesh. The VSS pads stand 25 um further in from the west and east edges
 than the VDD pads (the nearest VSS pad column is at x = 50 um, the nearest VDD column at x = 25 um), and current to an
 edge cell runs along M8 from the last pad column. We can size this with the block's average current, 84.9 mW at 0.7 V

@@ -142,6 +142,10 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     own checks; sign-off
     runs ended with the
     session
+32  SIGNOFF PASS on both    +32.4   0.0       +3.2   0 (GR)   0     21,189   50,746 54%   1     6699a98
+    levels; revision's VDD
+    drop 2.66% over R15's
+    2.5% aim, not a release
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -188,6 +192,7 @@ Record                         Decision
 28_power_trials.rst            Power breakdown and the means chosen; hold margins; trials before the build.
 29_power_build.rst             Release 1.2 candidate built and signed off beside the recipe.
 30_route_trim.rst              Clock trim on the extracted route; runs 30 and 31, release builds not finished.
+32_release_build.rst           Release build of 1.2 signed off; east edge strap for the revision's IR.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.

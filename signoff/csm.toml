@@ -15,6 +15,12 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 24.0
 
+# Review finding R15: the grid gets more metal wherever the static drop of a
+# rail passes 2.5%, under the specification's 3% limit. The project's own aim.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

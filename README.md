@@ -15,14 +15,12 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Release 1.2 (logic power recovery) is not declared yet, and release 1.1 stays the one for integration.** Its flow
-and RTL are on main: hold repair with the kit's hold cells and lower margins, a clock tree without dummy loads, 13
-clock gates on idle register groups, a core sized again for 52%, and a second clock trim on the extracted route. Run 29
-measured 23.83 mW of logic on the base against the goal's 24.0 mW (release 1.1: 26.68 mW), with 975 hold buffers
-(release 1.1: 3,333). Run 30, the first release build from a clean checkout, stopped at the revision on three trim
-nets that the route repair had left unrouted. Run 31, the release build of 8ac6abd, reached GDS on both levels with
-the own checks passing so far (register skew 54.2 ps at SS, 1,008 hold cells, an estimate of 23.86 mW of logic), but
-its sign-off runs were ended with this session, so it is not a release either (runs/30).
+**Release 1.2 (logic power recovery) is not declared yet, and release 1.1 stays the one for integration.** Run 32,
+the release build of 6699a98 from a clean checkout, gave SIGNOFF PASS on both levels with 23.86 mW (base) and 23.89 mW
+(revision) of logic against the goal's 24.0 mW (release 1.1: 26.68 mW), 1,008 hold cells (release 1.1: 3,333), and
+every own check passing. But the revision drops 2.66% on VDD in the core's south-east corner, over review finding R15's
+2.5% aim, because release 1.2's narrower core left the last VDD strap 5.2 um short of the east edge. The edge strap of
+0f661fb is estimated at 2.01% there and has not yet been through a release build (runs/32).
 
 **Release 1.1 is commit 4fa7739** (run 27), and **release 1.0 is commit 6a5f5e9** (runs 24 and 26). Each is rebuilt
 from its commit with `make signoff`. Until the top approves the revision, chip integration takes the base
@@ -52,7 +50,7 @@ revision csm_eco. runs/27 gives release 1.0's figures beside them.
 | Signal slew | 320 ps | base: 301.5 ps at SS (place5488/A), revision: 299.5 ps, 0 pins over; every port behind a buffer; run 13 had 569 ps on 140 pins | same |
 | Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | same (bench) |
 | Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same |
-| Logic power, power_mw - macro_power_mw (own goal of release 1.2) | <= 24.0 mW | release 1.1: 26.68 mW (clock 6.70, sequential 12.01, combinational 7.97); run 29, release 1.2's candidate: 23.83 mW on the base, not a release build | runs/28, runs/29 |
+| Logic power, power_mw - macro_power_mw (own goal of release 1.2) | <= 24.0 mW | release 1.1: 26.68 mW (clock 6.70, sequential 12.01, combinational 7.97); run 32, release 1.2's build: 23.86 mW on the base and 23.89 mW on the revision (clock 5.93, sequential 10.55, combinational 7.38 on the base), not a release | runs/28, runs/32 |
 | FFT samples per cycle | 1 to 2, nearest 50,000 cells | 1 (54,894 cells at one lane against 71,489 at two) | runs/lanes.rst |
 | Cells (ceiling) | 100,000 | 49,955 synthesized (signoff's figure); 54,452 cells on the base's final database by the SLVT check | runs/27 |
 | Starting utilization | 52% | 51.58% on the frozen outline (`make check-utilization`, plan 52% within 0.5) | runs/27 |
@@ -61,7 +59,7 @@ revision csm_eco. runs/27 gives release 1.0's figures beside them.
 | Full scan, 16 chains | every flop but the synchronizers | 16 chains, 11,204 flops; `make scan-shift` passes on the final netlist | runs/27 |
 | Clock skew over all sinks (own target) | 60 ps at SS | base and revision: 47.2 ps at SS (registers 272.6 to 319.8 ps), 30.4 ps at FF (`make clock-skew`, `eco-clock-skew`); release 1.0 had 45.6 ps and 31.4 ps, run 22 89.6 ps | runs/27 |
 | Signals on M1 to M7, power on M8 and M9 | | held by `make check-floorplan-final` and `check-floorplan-eco`; the routing check passes on both | runs/27 |
-| Static IR drop per rail | <= 3% | base: 1.78% on VDD, 2.04% on VSS; revision: 1.79% and 2.04%; at 85.3 mW (func, TT, the command's macro power, doc/integration.rst), fed from the points under the assumed pads; release 1.0 had 2.42% and 2.58% | runs/27 |
+| Static IR drop per rail | <= 3% | base: 1.78% on VDD, 2.04% on VSS; revision: 1.79% and 2.04%; at 85.3 mW (func, TT, the command's macro power, doc/integration.rst), fed from the points under the assumed pads; release 1.0 had 2.42% and 2.58%. Review finding R15's aim of 2.5% is a goal in signoff/csm.toml and csm_eco.toml since run 32, whose base had 2.24% and 1.55% and whose revision 2.66% on VDD (over the aim) and 1.69% on VSS | runs/27, runs/32 |
 | Base slack on frame inputs and pass-through outputs; revision's budgets | >= 130 ps and >= 120 ps at 355 ps | base: 305.7 ps and 350.0 ps at 355 ps; 200.7 ps and 260.0 ps at the revision's 460 ps and 445 ps; revision: 200.3 ps and 232.4 ps at 460 ps and 445 ps (`make port-margin`, `eco-port-margin`) | runs/27 |
 | Port budgets, derates, drivers and loads | the specification's limits | `signoff run --early` on the placed database: PARTIAL, nothing failed | CI |
 | Bench on the RTL and netlists | every run passes | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the routed netlist | runs/27 |
@@ -130,16 +128,17 @@ starts empty.
 
 ## Open
 
-Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending is empty: the misses of run 29 (register
-skew, four slew pins, the lane check) have fixes on main that were tried on run 29's route (runs/30), but no release
-build has yet been signed off with them. What else is left, with its reason:
+Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending holds the revision's IR row. What else
+is left, with its reason:
 
-- The release build of 1.2 (`make signoff RECORD=--record` from a clean checkout, then `signoff run --release` from
-  the commit that holds its record) has not finished: run 30 stopped at the revision, and run 31's sign-off runs
-  were ended with this session. Neither has the second DRC draw (`--only drc --seed 2`) run on 1.2's GDS.
-- Run 29's base measured 23.83 mW of logic, 0.17 mW under the goal. The tracker (666 idle flops, 0.90 mW) is not
-  gated: its locked unit bench connects it with `.*`, and no enable formed at the top gives it every edge on which
-  its registers change. A second set of gates for the peak unit's datapath and the result output was written and
+- Release 1.2 is not declared. Run 32 signed off both levels, but its revision's 2.66% on VDD misses R15's 2.5% aim,
+  which this release is to hold on both revisions. The edge strap of 0f661fb was judged only by the estimate on run
+  32's routed databases (runs/32) and by a trial build; the release build with it (`make signoff RECORD=--record`
+  from a clean checkout, then `signoff run --release` of both levels from the commit that holds its record) is still
+  to run.
+- Run 32 measured 23.86 mW of logic on the base and 23.89 mW on the revision, 0.14 and 0.11 mW under the goal. The
+  tracker (666 idle flops, 0.90 mW) is not gated: its locked unit bench connects it with `.*`, and no enable formed at
+  the top gives it every edge on which its registers change. A second set of gates for the peak unit's datapath and the result output was written and
   reviewed but not applied (runs/29).
 - Mutant survivor: the register bank's `read_gate` enable stuck at 1 is seen only as a STATUS read whose count
   changes during the access, which the locked bench does not make (doc/design_review.rst, C1).
@@ -149,19 +148,19 @@ build has yet been signed off with them. What else is left, with its reason:
 - Mutant 29 survives the bench; it is proved equivalent at one lane in normal operation only (runs/mutants.rst).
 - The command's DRC ran its deck on 90 of the die's 450 windows, as it draws them; 34,993 markers in 16 rules that
   stock blocks break too are not judged by it (run 27's base). A second draw (`--only drc --seed 2`) on release 1.0's
-  GDS passed too (runs/26); how far the draws overlap was not worked out, and release 1.1's GDS had one draw only.
+  GDS passed too (runs/26), and one on run 32's layout (runs/32); how far the draws overlap was not worked out, and
+  release 1.1's GDS had one draw only.
 - The rtl check compares the RTL with the routed netlist with scan_en = 0 and test_mode = 0 only, and 37 of its
   35,156 compare points (bits of the log-weight product) rest on 20,000 random cycles rather than a proof (the
   command's note, runs/27).
 - The static IR figures rest on an assumed bump array and on the command's macro power, which adds the
   specification's macro power to each macro's Liberty power (58.6 mW for the macros where the specification gives
   27 mW), so they are pessimistic against the specification (doc/integration.rst). The command's power note says
-  glitch power is left out. Release 1.1's worst points lie at the core's west edge, on hold buffers of the entry stage's
-  inputs (x = 1.86 um). Run 29 has none there: its worst VDD point (2.24%) is an output buffer of the exit pins at
-  (288.6, 1.9) um and its worst VSS point (1.55%) is at the window memory, both under review finding R15's 2.5%, so
-  the grid was not changed.
+  glitch power is left out. Release 1.1's worst points lie at the core's west edge, on hold buffers of the entry
+  stage's inputs (x = 1.86 um). Run 32 has none there: three of its four worst points lie on the exit buffers in the
+  core's south-east corner (runs/32).
 - Release 1.1 has 3,333 hold buffers (6.1% of the cells), more than half of them on scan-input chains (runs/27).
-  Run 29 has 975 hold cells (1.9%).
+  Run 32 has 1,008 hold cells (2.0%).
 - `make eco-change-count` and the command both count 1,060 nets routed again on run 27. On release 1.0's databases
   the script counts 1,060 where the command counted 1,059; that one net was not found (runs/own_checks.rst).
 - The detailed router prints other violation counts per iteration from run to run on the same inputs (runs 23, 24
