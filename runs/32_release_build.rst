@@ -174,7 +174,7 @@ base with the edge strap (estimate)             1.79%      1.55%
 With the strap, the revision's worst VDD point moves to ``output421`` at
 (286.8, 1.9) um, and the base's to ``output558`` at (288.1, 1.9) um.
 
-The R15 aim was the README's and the issue's, but no check held it. From
+The R15 aim stood in the README and in release 1.2's target, but no check held it. From
 this job on, signoff/csm.toml and signoff/csm_eco.toml carry it as a goal of
 the project's own (``ir_drop_pct`` at most 2.5), so that the sign-off
 command judges it in every whole run. ``signoff run signoff/csm_eco.toml
@@ -185,8 +185,59 @@ command judges it in every whole run. ``signoff run signoff/csm_eco.toml
             fail ir_drop_pct: 2.6614 (at most 2.5)
 
 (the other four goals had no figures in a run of ``ir`` alone).
-signoff/pending holds the row ``csm_eco:goals:ir_drop_pct`` for it until a
-whole run with the edge strap passes.
+
+Trial build with the edge strap
+-------------------------------
+
+A clean clone of 0f661fb, its ``build`` a link to an empty folder, ran
+``make gds``, ``make eco`` and ``make -k own-checks``, and ``signoff run
+--only grid,ir,drc,lvs,routing`` on the base and ``--only
+grid,ir,drc,lvs,routing,frozen`` on the revision, each into a folder of its
+own on 4 threads (the base's IR also once more on its own, as soon as its GDS
+was there). It started at 18:40 and the base reached GDS at 20:16::
+
+    Edge strap: VDD at x 288.648 um (last strap at 283.632 um), 1 stripes, 525 vias, 11 M8 rows stretched
+    Global route: WNS 13.8 ps, TNS 0.0 ps, hold 0.7 ps
+    Route repair start: WNS 33.5 ps, TNS 0.0 ps, hold -13.7 ps, slew 2, capacitance 0, fanout 0
+    Final: WNS 33.5 ps, TNS 0.0 ps, hold 2.3 ps
+    ECO: 258 exit pins from x 273.036 to 288.784 um, 261 slots from x 272.982 um
+    ECO: 0 added (), 0 resized, 769 moved, 0 removed: 769 of 50758 cells (1.52%), 1048 nets routed again
+
+Detailed routing went 16,493, 1,878, 1,003, 28, 2, 2 and 0 violations in 23
+minutes. The exit pins keep run 32's span, with 261 free slots against 266.
+Every own check passed (``own checks exit 0``): register skew 53.8 ps at SS
+(292.0 to 345.8 ps) on both levels, port margins 242.6 / 348.4 ps at 355 ps
+on the base and 138.1 / 239.4 ps at the revision's budgets, the floorplan
+checks, eco-change-count (769 cells, 1.52%) and the rest. The sign-off
+checks that had ended by 20:51:
+
+=================== ============================== ==============================
+Check               base                           revision
+=================== ============================== ==============================
+grid                PASS                           PASS
+lvs                 PASS                           PASS
+routing             PASS                           PASS
+frozen              --                             PASS
+ir, VDD             1.57%, 11.0 mV at              1.63%, 11.4 mV at output612
+                    u_pass_through/_0939_          (281.2, 1.9)
+                    (145.4, 7.3)
+ir, VSS             1.55%, 10.9 mV at the window   1.74%, 12.2 mV at output473
+                    memory (9.98, 75.36)           (286.0, 2.2)
+=================== ============================== ==============================
+
+Both rails of both levels are now under R15's 2.5%, and the south-east
+corner's VDD drop fell from 2.66% to 1.63% on the revision, more than the
+estimate's 2.01%, since the pdn stage widens the new strap in the exit region
+as it does the others. The logic power in the base's IR run's power table is
+23.857 mW, against 23.856 mW in run 32. The DRC of either level had not ended
+when the session closed, and nothing else of the sign-off was run on this
+trial; it is not a release build.
+
+Since a whole sign-off run of main's flow would now find nothing failing
+under the pending row for the revision's IR goal, and the command fails a run
+on such a row, the row was taken out again after this trial; the miss stays
+in this record and in the README's Open list until a release build with the
+strap is signed off.
 
 Not run
 -------

@@ -19,8 +19,9 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 the release build of 6699a98 from a clean checkout, gave SIGNOFF PASS on both levels with 23.86 mW (base) and 23.89 mW
 (revision) of logic against the goal's 24.0 mW (release 1.1: 26.68 mW), 1,008 hold cells (release 1.1: 3,333), and
 every own check passing. But the revision drops 2.66% on VDD in the core's south-east corner, over review finding R15's
-2.5% aim, because release 1.2's narrower core left the last VDD strap 5.2 um short of the east edge. The edge strap of
-0f661fb is estimated at 2.01% there and has not yet been through a release build (runs/32).
+2.5% aim, because release 1.2's narrower core left the last VDD strap 5.2 um short of the east edge. With the edge strap of
+0f661fb, a trial build's IR check gave 1.63% on VDD there and both levels under 1.8% on both rails, but the strap has
+not yet been through a release build (runs/32).
 
 **Release 1.1 is commit 4fa7739** (run 27), and **release 1.0 is commit 6a5f5e9** (runs 24 and 26). Each is rebuilt
 from its commit with `make signoff`. Until the top approves the revision, chip integration takes the base
@@ -128,12 +129,14 @@ starts empty.
 
 ## Open
 
-Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending holds the revision's IR row. What else
-is left, with its reason:
+Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending is empty: run 32's IR miss has a fix
+that a trial build passed (runs/32), and a pending row for it would now fail a whole run. What else is left, with its
+reason:
 
 - Release 1.2 is not declared. Run 32 signed off both levels, but its revision's 2.66% on VDD misses R15's 2.5% aim,
-  which this release is to hold on both revisions. The edge strap of 0f661fb was judged only by the estimate on run
-  32's routed databases (runs/32) and by a trial build; the release build with it (`make signoff RECORD=--record`
+  which this release is to hold on both revisions. The edge strap of 0f661fb was judged by the estimate on run 32's
+  routed databases and by a trial build whose sign-off IR, grid, LVS and routing checks passed (runs/32); its DRC
+  and the rest of the sign-off did not run. The release build with it (`make signoff RECORD=--record`
   from a clean checkout, then `signoff run --release` of both levels from the commit that holds its record) is still
   to run.
 - Run 32 measured 23.86 mW of logic on the base and 23.89 mW on the revision, 0.14 and 0.11 mW under the goal. The
