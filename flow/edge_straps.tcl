@@ -60,6 +60,7 @@ proc add_edge_straps {} {
     set stripes {}
     set vias {}
     set rows {}
+    set patches {}
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {
@@ -80,6 +81,11 @@ proc add_edge_straps {} {
           }
         } elseif {[[$box getTechLayer] getName] eq "M8" && [$box xMax] == $x1} {
           lappend rows [list $swire $box]
+        } elseif {[[$box getTechLayer] getName] in {M3 M4 M6 M7} && [$box xMin] + [$box xMax] == 2 * $center} {
+          # pdngen's patches that square off a stack's pads; without them the
+          # deck reads the V5 and V6 pads as a bent M6 shape (M6.AUX.3)
+          lappend patches [list $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$box getWireShapeType]]
         }
       }
     }
@@ -97,12 +103,17 @@ proc add_edge_straps {} {
       odb::dbSBox_destroy $box
       odb::dbSBox_create $swire $m8 $rx0 $ry0 $new_x1 $ry1 $type
     }
+    foreach patch $patches {
+      lassign $patch swire patch_layer px0 py0 px1 py1 type
+      odb::dbSBox_create $swire $patch_layer [expr {$px0 + $shift}] $py0 [expr {$px1 + $shift}] $py1 $type
+    }
     foreach copy $vias {
       lassign $copy swire via y
       odb::dbSBox_create $swire $via [expr {$center + $shift}] $y STRIPE
     }
-    puts [format "Edge strap: %s at x %.3f um (last strap at %.3f um), %d stripes, %d vias, %d M8 rows stretched" \
-      $name [expr {double($new_x0) / $dbu}] [expr {double($x0) / $dbu}] [llength $stripes] [llength $vias] [llength $rows]]
+    puts [format "Edge strap: %s at x %.3f um (last strap at %.3f um), %d stripes, %d vias, %d patches, %d M8 rows stretched" \
+      $name [expr {double($new_x0) / $dbu}] [expr {double($x0) / $dbu}] [llength $stripes] [llength $vias] \
+      [llength $patches] [llength $rows]]
     incr added
   }
   return $added

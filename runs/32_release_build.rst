@@ -209,11 +209,12 @@ Every own check passed (``own checks exit 0``): register skew 53.8 ps at SS
 (292.0 to 345.8 ps) on both levels, port margins 242.6 / 348.4 ps at 355 ps
 on the base and 138.1 / 239.4 ps at the revision's budgets, the floorplan
 checks, eco-change-count (769 cells, 1.52%) and the rest. The sign-off
-checks that had ended by 20:51:
+checks that had ended by 21:01:
 
 =================== ============================== ==============================
 Check               base                           revision
 =================== ============================== ==============================
+drc                 FAIL (below)                   not ended
 grid                PASS                           PASS
 lvs                 PASS                           PASS
 routing             PASS                           PASS
@@ -229,7 +230,21 @@ Both rails of both levels are now under R15's 2.5%, and the south-east
 corner's VDD drop fell from 2.66% to 1.63% on the revision, more than the
 estimate's 2.01%, since the pdn stage widens the new strap in the exit region
 as it does the others. The logic power in the base's IR run's power table is
-23.857 mW, against 23.856 mW in run 32. The DRC of either level had not ended
+23.857 mW, against 23.856 mW in run 32.
+
+The base's DRC then failed::
+
+    FAIL  drc          3 of 4 items passed, 1803 s
+            fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (288.68, 119.53) in csm, (288.73, 119.53) in csm, (288.68, 120.11) in csm and 1 more; stock blocks have none
+
+The four markers are the corners of the new strap's M5 to M8 stack under the
+VDD row at y = 119.0 to 120.6 um. pdngen squares off each stack's pads with
+patches of their own (an M6 box of the V6 pad's width over the V5 pad, and M3
+boxes at the rails), which 0f661fb did not copy, so the deck read the two
+pads as one bent M6 shape. The commit after this record copies those patches
+too. On run 32's pdn database, in that row, the new stack then equals the
+last strap's stack shape for shape, moved 5.016 um east (179 patches along
+the strap); the deck has not yet run on it. The revision's DRC had not ended
 when the session closed, and nothing else of the sign-off was run on this
 trial; it is not a release build.
 

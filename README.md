@@ -135,8 +135,9 @@ reason:
 
 - Release 1.2 is not declared. Run 32 signed off both levels, but its revision's 2.66% on VDD misses R15's 2.5% aim,
   which this release is to hold on both revisions. The edge strap of 0f661fb was judged by the estimate on run 32's
-  routed databases and by a trial build whose sign-off IR, grid, LVS and routing checks passed (runs/32); its DRC
-  and the rest of the sign-off did not run. The release build with it (`make signoff RECORD=--record`
+  routed databases and by a trial build whose sign-off IR, grid, LVS and routing checks passed (runs/32). That
+  trial's DRC failed on four M6.AUX.3 markers at the new strap's via stack, whose pad patches 0f661fb did not copy;
+  the next commit copies them, and the deck has not yet run on it. The release build with it (`make signoff RECORD=--record`
   from a clean checkout, then `signoff run --release` of both levels from the commit that holds its record) is still
   to run.
 - Run 32 measured 23.86 mW of logic on the base and 23.89 mW on the revision, 0.14 and 0.11 mW under the goal. The
