@@ -209,12 +209,12 @@ Every own check passed (``own checks exit 0``): register skew 53.8 ps at SS
 (292.0 to 345.8 ps) on both levels, port margins 242.6 / 348.4 ps at 355 ps
 on the base and 138.1 / 239.4 ps at the revision's budgets, the floorplan
 checks, eco-change-count (769 cells, 1.52%) and the rest. The sign-off
-checks that had ended by 21:01:
+checks, which had all ended by 21:02:
 
 =================== ============================== ==============================
 Check               base                           revision
 =================== ============================== ==============================
-drc                 FAIL (below)                   not ended
+drc                 FAIL (below)                   FAIL, the same four markers
 grid                PASS                           PASS
 lvs                 PASS                           PASS
 routing             PASS                           PASS
@@ -244,9 +244,9 @@ boxes at the rails), which 0f661fb did not copy, so the deck read the two
 pads as one bent M6 shape. The commit after this record copies those patches
 too. On run 32's pdn database, in that row, the new stack then equals the
 last strap's stack shape for shape, moved 5.016 um east (179 patches along
-the strap); the deck has not yet run on it. The revision's DRC had not ended
-when the session closed, and nothing else of the sign-off was run on this
-trial; it is not a release build.
+the strap); the deck has not yet run on it. The revision's DRC failed on the
+same four markers. Nothing else of the sign-off was run on this trial; it is
+not a release build.
 
 Since a whole sign-off run of main's flow would now find nothing failing
 under the pending row for the revision's IR goal, and the command fails a run
