@@ -61,6 +61,7 @@ proc add_edge_straps {} {
     set vias {}
     set rows {}
     set patches {}
+    set dropped 0
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {
@@ -105,15 +106,23 @@ proc add_edge_straps {} {
     }
     foreach patch $patches {
       lassign $patch swire patch_layer px0 py0 px1 py1 type
+      # A patch goes with its stack: one whose vias stay behind in a macro's
+      # halo leaves its patch behind too, which would otherwise float
+      set stacked 0
+      foreach copy $vias {
+        set y [lindex $copy 2]
+        if {$y >= $py0 && $y <= $py1} { set stacked 1; break }
+      }
+      if {!$stacked} { incr dropped; continue }
       odb::dbSBox_create $swire $patch_layer [expr {$px0 + $shift}] $py0 [expr {$px1 + $shift}] $py1 $type
     }
     foreach copy $vias {
       lassign $copy swire via y
       odb::dbSBox_create $swire $via [expr {$center + $shift}] $y STRIPE
     }
-    puts [format "Edge strap: %s at x %.3f um (last strap at %.3f um), %d stripes, %d vias, %d patches, %d M8 rows stretched" \
+    puts [format "Edge strap: %s at x %.3f um (last strap at %.3f um), %d stripes, %d vias, %d patches (%d left with their stacks' vias in a halo), %d M8 rows stretched" \
       $name [expr {double($new_x0) / $dbu}] [expr {double($x0) / $dbu}] [llength $stripes] [llength $vias] \
-      [llength $patches] [llength $rows]]
+      [expr {[llength $patches] - $dropped}] $dropped [llength $rows]]
     incr added
   }
   return $added
