@@ -189,8 +189,10 @@ and 2.06%, but the straps at the exit stage took the revision's pin slots, and t
 Release 1.1 keeps the half-pitch straps at the entry stage only. Its base signed off at 1.78% on VDD and 2.04% on
 VSS, and its revision at 1.79% and 2.04%, both under the finding's 2.5% (runs/27). Run 32, release 1.2's build on a
 core 2 um narrower, signed off its revision at 2.66% on VDD, over the finding's 2.5%, in the south-east corner where
-the narrower core had lost the last VDD strap. With the edge strap of 0f661fb a trial build's revision gave 1.63% on VDD and 1.74% on
-VSS (runs/32), and the signoff configurations now hold the 2.5% as a goal, so that a whole sign-off run fails above it.
+the narrower core had lost the last VDD strap. With the east edge strap (0f661fb, with its pad patches from e8e52a2 and 5ec0184)
+release 1.2 (run 33) signed off its base at 1.57% on VDD and 1.55% on VSS and its revision at 1.63% and 1.74%, and
+the sign-off configurations hold the 2.5% as a goal, so that a whole sign-off run fails above it (seen failing on run
+32's revision, runs/32 and runs/33).
 
 Top-level I/O revision
 ----------------------

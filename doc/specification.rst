@@ -805,10 +805,10 @@ edge while VSS keeps one at it, and the revision's exit buffers in the south-eas
 VDD in run 32. So a net whose last strap ends more than half a pitch short of the east edge gets one more strap
 (``edge_straps`` in the settings, flow/edge_straps.tcl): a copy of its last strap moved as far east as fits inside the
 core and at the strap spacing from the other net's last strap, with copies of the last strap's vias outside the
-macros, and its M8 stripes stretched to it. It comes before the lane straps, so in the exit region it is widened like
-the others. On run 32's routed revision with the strap added in a scratch session, ``scripts/ir_estimate.tcl`` gives
-2.01% against 2.65% without it, and a trial build with it signed off its IR at 1.63% on VDD and 1.74% on VSS in the
-revision (runs/32).
+macros and of pdngen's pad patches of the stacks that it copies, and its M8 stripes stretched to it. It comes before
+the lane straps, so in the exit region it is widened like the others. On run 32's routed revision with the strap
+added in a scratch session, ``scripts/ir_estimate.tcl`` gives 2.01% against 2.65% without it, and release 1.2 (run
+33) signed off its IR with it at 1.63% on VDD and 1.74% on VSS in the revision (runs/33).
 
 VSS has a second M8 stripe in each gap of the mesh. The VSS pads stand 25 um further in from the west and east edges
 than the VDD pads (the nearest VSS pad column is at x = 50 um, the nearest VDD column at x = 25 um), and current to an

@@ -5,7 +5,7 @@ This folder keeps the runs of the csm flow that decided something, with a
 short record of each (``NN_name.rst``) and the lane choice (lanes.rst). The
 picture ``csm_placed.png`` shows the latest one-lane placement and is made by
 ``make picture`` from ``place.def``, and ``csm_routed.png`` the routed layout
-of run 27's base (release 1.1), made by scripts/routed_picture.py, the
+of run 33's base (release 1.2), made by scripts/routed_picture.py, the
 script of ``make routed-picture``, from the final GDS.
 
 .. image:: csm_placed.png
@@ -146,6 +146,11 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     levels; revision's VDD
     drop 2.66% over R15's
     2.5% aim, not a release
+33  release 1.2: SIGNOFF    +33.5   0.0       +2.3   0 (GR)   0     21,189   50,748 54%   1     5ec0184, record
+    PASS on both levels                                                                         811d48f
+    with the east edge
+    strap; --release runs
+    pass
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
 Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
@@ -193,6 +198,7 @@ Record                         Decision
 29_power_build.rst             Release 1.2 candidate built and signed off beside the recipe.
 30_route_trim.rst              Clock trim on the extracted route; runs 30 and 31, release builds not finished.
 32_release_build.rst           Release build of 1.2 signed off; east edge strap for the revision's IR.
+33_release_1_2.rst             Release 1.2: logic power recovery, both levels signed off.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.

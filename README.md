@@ -15,17 +15,13 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 and the notes for chip integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/README.rst).
 
-**Release 1.2 (logic power recovery) is not declared yet, and release 1.1 stays the one for integration.** Run 32,
-the release build of 6699a98 from a clean checkout, gave SIGNOFF PASS on both levels with 23.86 mW (base) and 23.89 mW
-(revision) of logic against the goal's 24.0 mW (release 1.1: 26.68 mW), 1,008 hold cells (release 1.1: 3,333), and
-every own check passing. But the revision drops 2.66% on VDD in the core's south-east corner, over review finding R15's
-2.5% aim, because release 1.2's narrower core left the last VDD strap 5.2 um short of the east edge. With the edge strap of
-0f661fb, a trial build's IR check gave 1.63% on VDD there and both levels under 1.8% on both rails, but the strap has
-not yet been through a release build (runs/32).
-
-**Release 1.1 is commit 4fa7739** (run 27), and **release 1.0 is commit 6a5f5e9** (runs 24 and 26). Each is rebuilt
-from its commit with `make signoff`. Until the top approves the revision, chip integration takes the base
-(doc/integration.rst).
+**Release 1.2 is commit 811d48f** (run 33, runs/33), the logic power recovery. Both levels are signed off with
+23.86 mW (base) and 23.88 mW (revision) of logic, against release 1.1's 26.68 mW and the goal's 24.0 mW, and 1,010 hold
+cells against 3,333. Against 1.1, hold repair uses the kit's hold cells with smaller margins, the tree has no dummy
+loads, 13 rarely loaded register groups have clock gates, the core is sized again for that netlist, and the grid has
+an east edge strap (runs/28 to runs/33). **Release 1.1 is commit 4fa7739** (run 27) and **release 1.0 is commit
+6a5f5e9** (runs 24 and 26). Each is rebuilt from its commit with `make signoff`. Until the top approves the revision,
+chip integration takes the base (doc/integration.rst).
 
 The flow runs from synthesis to a routed, filled and streamed layout, with scan chains, clock trees, repair at SS and
 FF, and one round of repair on the routed and extracted database. `make eco` builds the revision on the routed base,
@@ -40,34 +36,35 @@ given in its commit message.
 
 ## Targets and results
 
-Figures of run 27 (runs/27), release 1.1, built from 5bf7c71, unless the row says otherwise. The base is csm, the
-revision csm_eco. runs/27 gives release 1.0's figures beside them.
+Figures of run 33 (runs/33), release 1.2, built from a clean clone of 5ec0184, whose record is commit 811d48f, unless
+the row says otherwise. The base is csm, the revision csm_eco. runs/33 gives release 1.1's figures beside them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | base and revision: setup WNS +30.8 ps, TNS 0 (u_peak/read_select[19] to read_value[21], the peak unit's window read); release 1.0 had +33.5 ps, run 13 -79.1 ps | `signoff run`, runs/27, runs/signoff.csv |
-| Hold (8 ps uncertainty) at SS, TT and FF | >= 0 | base: +8.6 ps at FF in func and shift (frame_data[18] to its port register); revision: +8.6 ps at FF (a scan hop in the exit stage); release 1.0 had +4.1 ps, run 13 -24.7 ps and -192.7 ps | same |
-| Clock slew at TT | 60 ps | base and revision: 42.7 ps, 0 of 11,220 clock pins over; run 22 had 211.0 ps | same |
-| Signal slew | 320 ps | base: 301.5 ps at SS (place5488/A), revision: 299.5 ps, 0 pins over; every port behind a buffer; run 13 had 569 ps on 140 pins | same |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps | base and revision: setup WNS +33.5 ps, TNS 0 (u_tracker/operand_gain[10] to partial[2][15], the tracker's gain product); release 1.1 had +30.8 ps, run 13 -79.1 ps | `signoff run`, runs/33, runs/signoff.csv |
+| Hold (8 ps uncertainty) at SS, TT and FF | >= 0 | base and revision: +2.3 ps at FF in func and shift (a delay-line tap of the FFT's third stage); release 1.1 had +8.6 ps, run 13 -24.7 ps and -192.7 ps | same |
+| Clock slew at TT | 60 ps | base 39.7 ps, revision 41.7 ps, 0 of 11,221 clock pins over; run 22 had 211.0 ps | same |
+| Signal slew | 320 ps | base: 295.9 ps at SS (u_pass_through/place6084/A), revision: 296.9 ps, 0 pins over; every port behind a buffer; run 13 had 569 ps on 140 pins | same |
 | Throughput, frame_cycles x fft_lanes / 2 | <= 4,096 | 8,192 x 1 / 2 = 4,096 | same (bench) |
 | Tracking, track_cycles - 2,100 x (2 - fft_lanes) | <= 2,600 | 4,568 - 2,100 = 2,468 | same |
-| Logic power, power_mw - macro_power_mw (own goal of release 1.2) | <= 24.0 mW | release 1.1: 26.68 mW (clock 6.70, sequential 12.01, combinational 7.97); run 32, release 1.2's build: 23.86 mW on the base and 23.89 mW on the revision (clock 5.93, sequential 10.55, combinational 7.38 on the base), not a release | runs/28, runs/32 |
+| Logic power, power_mw - macro_power_mw (own goal since release 1.2) | <= 24.0 mW | base 23.86 mW (clock 5.93, sequential 10.55, combinational 7.38), revision 23.88 mW; release 1.1 had 26.68 mW (clock 6.70, sequential 12.01, combinational 7.97) | runs/33, runs/28 |
+| Hold buffers on the base's final database (own goal of release 1.2) | <= 1,650 | 1,010 HB4xp67 in 1,007 chains (336 cells on data, 655 on scan inputs, 19 on both) by scripts/hold_buffer_census.tcl; release 1.1 had 3,333 BUFx2 | runs/33 |
 | FFT samples per cycle | 1 to 2, nearest 50,000 cells | 1 (54,894 cells at one lane against 71,489 at two) | runs/lanes.rst |
-| Cells (ceiling) | 100,000 | 49,955 synthesized (signoff's figure); 54,452 cells on the base's final database by the SLVT check | runs/27 |
-| Starting utilization | 52% | 51.58% on the frozen outline (`make check-utilization`, plan 52% within 0.5) | runs/27 |
-| Outline | about 2.1:1, long east to west; die 40,600 to 41,400 um2 once frozen | core 289.332 x 138.240 um (2.09:1), die 41,393 um2 (goal passes) | runs/27 |
-| SLVT share | <= 32% of cells | 3.6% (1,967 of 54,452) on the base's final database (`make check-slvt-final`) | runs/27 |
-| Full scan, 16 chains | every flop but the synchronizers | 16 chains, 11,204 flops; `make scan-shift` passes on the final netlist | runs/27 |
-| Clock skew over all sinks (own target) | 60 ps at SS | base and revision: 47.2 ps at SS (registers 272.6 to 319.8 ps), 30.4 ps at FF (`make clock-skew`, `eco-clock-skew`); release 1.0 had 45.6 ps and 31.4 ps, run 22 89.6 ps | runs/27 |
-| Signals on M1 to M7, power on M8 and M9 | | held by `make check-floorplan-final` and `check-floorplan-eco`; the routing check passes on both | runs/27 |
-| Static IR drop per rail | <= 3% | base: 1.78% on VDD, 2.04% on VSS; revision: 1.79% and 2.04%; at 85.3 mW (func, TT, the command's macro power, doc/integration.rst), fed from the points under the assumed pads; release 1.0 had 2.42% and 2.58%. Review finding R15's aim of 2.5% is a goal in signoff/csm.toml and csm_eco.toml since run 32, whose base had 2.24% and 1.55% and whose revision 2.66% on VDD (over the aim) and 1.69% on VSS | runs/27, runs/32 |
-| Base slack on frame inputs and pass-through outputs; revision's budgets | >= 130 ps and >= 120 ps at 355 ps | base: 305.7 ps and 350.0 ps at 355 ps; 200.7 ps and 260.0 ps at the revision's 460 ps and 445 ps; revision: 200.3 ps and 232.4 ps at 460 ps and 445 ps (`make port-margin`, `eco-port-margin`) | runs/27 |
+| Cells (ceiling) | 100,000 | 48,576 synthesized (signoff's figure); 50,748 cells on the base's final database by the SLVT check; release 1.1 had 49,955 and 54,452 | runs/33 |
+| Starting utilization | 52% | 52.00% on release 1.2's outline (`make check-utilization`, plan 52% within 0.5) | runs/33 |
+| Outline | about 2.1:1, long east to west; die 40,600 to 41,400 um2 once frozen | core 287.334 x 137.160 um (2.09:1), die 40,797 um2 (goal passes); release 1.1 had 289.332 x 138.240 um and 41,393 um2 | runs/28, runs/33 |
+| SLVT share | <= 32% of cells | 4.1% (2,066 of 50,748) on the base's final database (`make check-slvt-final`); no RVT | runs/33 |
+| Full scan, 16 chains | every flop but the synchronizers | 16 chains, 11,205 flops; `make scan-shift` passes on the final netlist | runs/33 |
+| Clock skew over all sinks (own target) | 60 ps at SS | base and revision: 53.8 ps at SS (registers 292.0 to 345.8 ps), 43.6 ps at FF (`make clock-skew`, `eco-clock-skew`); release 1.1 had 47.2 ps and 30.4 ps, run 22 89.6 ps | runs/33 |
+| Signals on M1 to M7, power on M8 and M9 | | held by `make check-floorplan-final` and `check-floorplan-eco`; the routing check passes on both | runs/33 |
+| Static IR drop per rail | <= 3%, and review finding R15's 2.5% as an own goal | base: 1.57% on VDD (mid-lane), 1.55% on VSS (window memory); revision: 1.63% and 1.74% (exit buffers in the south-east corner); at 82.4 mW (func, TT, the command's macro power, doc/integration.rst), fed from the points under the assumed pads; release 1.1 had 1.78% and 2.04% at the west edge | runs/33 |
+| Base slack on frame inputs and pass-through outputs; revision's budgets | >= 130 ps and >= 120 ps at 355 ps | base: 242.6 ps and 348.4 ps at 355 ps; revision: 138.1 ps and 239.4 ps at 460 ps and 445 ps (`make port-margin`, `eco-port-margin`) | runs/33 |
 | Port budgets, derates, drivers and loads | the specification's limits | `signoff run --early` on the placed database: PARTIAL, nothing failed | CI |
-| Bench on the RTL and netlists | every run passes | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the routed netlist | runs/27 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run` (also in CI), runs/27 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; survivor 29 proved equivalent at one lane in normal operation (`make prove-mutant29`) | runs/27, runs/mutants.rst |
-| Equivalence, crossings, structure, LVS, DRC | | pass on the routed netlist and GDS of both revisions (DRC: the deck on 90 of 450 windows, as the command draws them) | runs/27 |
-| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | 258 exit pins at x 274.572 to 290.832 um on the south edge; 772 of 54,462 placed cells and macros moved (1.42%; taps, endcaps, decaps and fill apart), none added, resized or removed; 1,060 nets routed again by `make eco-change-count` and by the command's count; the frozen check holds logic, clock tree, outline and the other pins; equiv and rtl pass against the base's synthesized netlist; SIGNOFF PASS csm_eco | runs/27 |
+| Bench on the RTL and netlists | every run passes | 15 of 15 bench items; gatesim 22 of 22 on the synthesized and the routed netlist | runs/33 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run` (also in CI), runs/33 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; survivor 4 (C1 below) and survivor 30, release 1.1's survivor 29, proved equivalent at one lane in normal operation (`make prove-mutant29`) | runs/33, runs/mutants.rst |
+| Equivalence, crossings, structure, LVS, DRC | | pass on the routed netlist and GDS of both revisions (DRC: the deck on 90 of 450 windows, as the command draws them, and a second draw on the base) | runs/33 |
+| Top-level I/O revision (ECO) | frame input 460 ps, pass-through out 445 ps, exit pins on the south edge, at most 4% of instances changed | 258 exit pins at x 273.036 to 288.784 um on the south edge; 769 of 50,758 placed cells and macros moved (1.52%; taps, endcaps, decaps and fill apart), none added, resized or removed; 1,055 nets routed again by `make eco-change-count` and by the command's count; the frozen check holds logic, clock tree, outline and the other pins; equiv and rtl pass against the base's synthesized netlist; SIGNOFF PASS csm_eco | runs/33 |
 
 ## Building and testing
 
@@ -84,7 +81,7 @@ matches nothing, an illegal macro or an unconnected supply pin), the own checks 
 SLVT share, `signoff run signoff/csm.toml --early` on the placed database,
 `signoff run signoff/csm.toml --only lock,design,bench,mutants,coverage`, and the unit benches (`make unit`, about
 2 minutes). A clean checkout took 15 minutes on 4 to 8 threads (runs/08), 34 minutes on 6 cores beside a
-routed run (run 24), and 27 minutes beside run 27's sign-off runs.
+routed run (run 24), 27 minutes beside run 27's sign-off runs, and 30 minutes beside run 33's build.
 
 `make signoff` builds the rest of the flow to GDS (`cts`, `stitch`, `repair`, `global_route`, `detail_route`,
 `route_repair`, `final`, `gds`), then the top-level revision (`make eco`, into build/csm_eco), and runs the project's own checks
@@ -95,9 +92,9 @@ the whole `signoff run signoff/csm.toml` beside the revision's build and the own
 signoff/csm_eco.toml`, each on `SIGNOFF_THREADS` (7); `RECORD=--record` renews runs/signoff.csv. The revision's detailed route makes up to three attempts, and one that stops on DRT-1231 (a pin
 without access) has its nets' wires destroyed before the next; in runs 24 and 27 the first attempt routed clean.
 `make views` and `make views-eco` build the hand-off views of each revision into build/views (doc/integration.rst).
-In run 27 an empty folder reached the base's GDS in 1 h 36 min (detailed routing 24 minutes on 12 threads,
-`DETAIL_ROUTE_THREADS`, at a peak of 13.0 GB), the revision took 13 minutes more, and `make signoff` ended after
-4 h 15 min, with the two `--release` runs and the views beside it. The own checks cover only what the command does not measure, and each was seen to
+In run 33 an empty folder reached the base's GDS in 1 h 35 min (detailed routing 26 minutes on 12 threads,
+`DETAIL_ROUTE_THREADS`, at a peak of 12.5 GB), the revision took 15 minutes more, and `make signoff` ended after
+2 h 58 min; in run 27, with the two `--release` runs and the views beside it, it took 4 h 15 min. The own checks cover only what the command does not measure, and each was seen to
 fail on a bad input (runs/own_checks.rst). A build folder's keys hold its path, so a folder is
 always built with the same `BUILD`.
 
@@ -129,46 +126,40 @@ starts empty.
 
 ## Open
 
-Release 1.1 has nothing of the sign-off open. For release 1.2, signoff/pending is empty: run 32's IR miss has a fix
-that a trial build passed (runs/32), and a pending row for it would now fail a whole run. What else is left, with its
-reason:
+Release 1.2 has nothing of the sign-off open, and signoff/pending is empty. What else is left, with its reason:
 
-- Release 1.2 is not declared. Run 32 signed off both levels, but its revision's 2.66% on VDD misses R15's 2.5% aim,
-  which this release is to hold on both revisions. The edge strap of 0f661fb was judged by the estimate on run 32's
-  routed databases and by a trial build whose sign-off IR, grid, LVS and routing checks passed (runs/32). That
-  trial's DRC failed on four M6.AUX.3 markers at the new strap's via stack, whose pad patches 0f661fb did not copy;
-  the next commit copies them, and the deck has not yet run on it. The release build with it (`make signoff RECORD=--record`
-  from a clean checkout, then `signoff run --release` of both levels from the commit that holds its record) is still
-  to run.
-- Run 32 measured 23.86 mW of logic on the base and 23.89 mW on the revision, 0.14 and 0.11 mW under the goal. The
-  tracker (666 idle flops, 0.90 mW) is not gated: its locked unit bench connects it with `.*`, and no enable formed at
-  the top gives it every edge on which its registers change. A second set of gates for the peak unit's datapath and the result output was written and
-  reviewed but not applied (runs/29).
+- Release 1.2's logic is 0.14 mW (base) and 0.12 mW (revision) under the goal. The tracker (666 idle flops, 0.90 mW)
+  is not gated: its locked unit bench connects it with `.*`, and no enable formed at the top gives it every edge on
+  which its registers change. A second set of gates for the peak unit's datapath and the result output was written
+  and reviewed but not applied (runs/29).
+- Two means of the job were not used: the scan chains were not reordered within their halves (release 1.2's 655 hold
+  cells on scan-input chains draw 0.008 mW), and no stage downsizes or swaps to RVT on paths with slack, since
+  `repair_timing -recover_power` crashed at global route and saved 0.05 mW on its own, and leakage is 0.10 mW of the
+  logic (runs/28, runs/33).
 - Mutant survivor: the register bank's `read_gate` enable stuck at 1 is seen only as a STATUS read whose count
   changes during the access, which the locked bench does not make (doc/design_review.rst, C1).
 - `make lint-control` no longer finds the clock gate wrapper, since its file list is in the locked
   tb/unit/control.mk (C2).
 - Review findings R3, R9, R10, R13, R14 and R15 were not shown failing on a broken copy (runs/14 gives why for each).
-- Mutant 29 survives the bench; it is proved equivalent at one lane in normal operation only (runs/mutants.rst).
-- The command's DRC ran its deck on 90 of the die's 450 windows, as it draws them; 34,993 markers in 16 rules that
-  stock blocks break too are not judged by it (run 27's base). A second draw (`--only drc --seed 2`) on release 1.0's
-  GDS passed too (runs/26), and one on run 32's layout (runs/32); how far the draws overlap was not worked out, and
-  release 1.1's GDS had one draw only.
-- The rtl check compares the RTL with the routed netlist with scan_en = 0 and test_mode = 0 only, and 37 of its
-  35,156 compare points (bits of the log-weight product) rest on 20,000 random cycles rather than a proof (the
-  command's note, runs/27).
+- Mutant 30 (release 1.1's mutant 29) survives the bench; it is proved equivalent at one lane in normal operation
+  only (runs/mutants.rst).
+- The command's DRC runs its deck on 90 of the die's 450 windows, as it draws them; 34,172 markers in 14 rules that
+  stock blocks break too are not judged by it (release 1.2's base). Release 1.2's base had a second draw
+  (`--only drc --seed 2`), as release 1.0's had (runs/26, runs/33); how far the draws overlap was not worked out.
+  Its revision and release 1.1's GDS had one draw each.
+- The rtl check compares the RTL with the routed netlist with scan_en = 0 and test_mode = 0 only, and 36 of its
+  35,063 compare points (bits of the log-weight product) rest on 20,000 random cycles rather than a proof (the
+  command's note, runs/33).
 - The static IR figures rest on an assumed bump array and on the command's macro power, which adds the
   specification's macro power to each macro's Liberty power (58.6 mW for the macros where the specification gives
   27 mW), so they are pessimistic against the specification (doc/integration.rst). The command's power note says
-  glitch power is left out. Release 1.1's worst points lie at the core's west edge, on hold buffers of the entry
-  stage's inputs (x = 1.86 um). Run 32 has none there: three of its four worst points lie on the exit buffers in the
-  core's south-east corner (runs/32).
-- Release 1.1 has 3,333 hold buffers (6.1% of the cells), more than half of them on scan-input chains (runs/27).
-  Run 32 has 1,008 hold cells (2.0%).
-- `make eco-change-count` and the command both count 1,060 nets routed again on run 27. On release 1.0's databases
+  glitch power is left out. Release 1.1's worst points lay at the core's west edge, on hold buffers of the entry
+  stage's inputs (x = 1.86 um); release 1.2 has none there, and its revision's worst points lie on the exit buffers
+  in the south-east corner, under the edge strap (runs/33).
+- `make eco-change-count` and the command both count 1,055 nets routed again on run 33. On release 1.0's databases
   the script counts 1,060 where the command counted 1,059; that one net was not found (runs/own_checks.rst).
 - The detailed router prints other violation counts per iteration from run to run on the same inputs (runs 23, 24
-  and 26), while its routed result is the same byte for byte (runs/26, and run 27 against run 25's trial). Why the
-  counts differ was not traced.
+  and 26), while its routed result is the same byte for byte (runs/26, and run 27 against run 25's trial). Why the counts differ was not traced.
 - Release 1.1's `make signoff` ran on a clean clone of 5bf7c71, not of the release commit, whose only other changes
-  are records, documents and the census script.
+  are records, documents and the census script. Release 1.2's ran on 5ec0184, and the release commit 811d48f adds
+  only the record that run wrote; `signoff run --release` of both levels passed from 811d48f (runs/33).
