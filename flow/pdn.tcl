@@ -56,8 +56,13 @@ if {$edge_straps} {
 # the stages at its ends dropped over 4% in run 13. There each strap is widened away
 # from its neighbour of the other net, from the core's edge up to the first M8 stripe
 # of its own net (lane_strap_mesh_rows), so the current climbs a wide strap.
+# The deck allows no bend in M5 (M5.AUX.3), so the wide part may not touch a
+# narrow one: the strap is cut at the top of its wide part and goes on, at its
+# own width, lane_strap_gap above it (M5.S.2 wants 40 nm). A rail via of the
+# strap in that gap would be left without M5, which stops the run.
 set strap_reach [expr {round(($strap_width + $strap_spacing) * $dbu)}]
 set lane_width [expr {round($lane_strap_width * $dbu)}]
+set lane_gap [expr {round($lane_strap_gap * $dbu)}]
 set straps {}
 set lane_straps {}
 foreach name {VDD VSS} {
@@ -65,16 +70,18 @@ foreach name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
       if {[$box getWireShapeType] ne "STRIPE"} continue
-      lappend straps [list [$box xMin] [$box xMax] [$box yMin] $name $swire]
+      lappend straps [list [$box xMin] [$box xMax] [$box yMin] $name $swire $box [$box yMax]]
     }
   }
 }
+set cut_straps {}
 
 foreach region $lane_strap_regions {
   set area [lindex [[$block findRegion $region] getBoundaries] 0]
   foreach strap $straps {
-    lassign $strap x0 x1 y0 name swire
+    lassign $strap x0 x1 y0 name swire narrow y_end
     if {$x1 <= [$area xMin] || $x0 >= [$area xMax] || $y0 >= [$area yMax]} continue
+    if {[list $x0 $y0 $name] in $cut_straps} { error "lane straps: $name strap at x $x0 lies in two lane regions" }
 
     set mesh_tops {}
     foreach box [$swire getWires] {
@@ -92,7 +99,22 @@ foreach region $lane_strap_regions {
     } else {
       set x1 [expr {$x0 + $lane_width}]
     }
+    set narrow_x0 [lindex $strap 0]
+    set narrow_x1 [lindex $strap 1]
+    set rest_y0 [expr {$strap_top + $lane_gap}]
+    if {$rest_y0 + $lane_gap >= $y_end} { error "lane straps: $name strap at x $narrow_x0 ends at its wide part" }
+    set center [expr {($narrow_x0 + $narrow_x1) / 2}]
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] vx vy
+      if {$vx == $center && [$box yMax] > $strap_top && [$box yMin] < $rest_y0} {
+        error "lane straps: $name via at ([expr {$vx / double($dbu)}], [expr {$vy / double($dbu)}]) lies in the cut above the wide strap"
+      }
+    }
+    odb::dbSBox_destroy $narrow
     odb::dbSBox_create $swire [$tech findLayer $strap_layer] $x0 $y0 $x1 $strap_top STRIPE
+    odb::dbSBox_create $swire [$tech findLayer $strap_layer] $narrow_x0 $rest_y0 $narrow_x1 $y_end STRIPE
+    lappend cut_straps [list [lindex $strap 0] [lindex $strap 2] $name]
     if {$region in $lane_half_pitch_regions} {
       lappend lane_straps [list [lindex $strap 0] [lindex $strap 1] $y0 $strap_top $name $swire [$area xMax] $x0 $x1]
     }
@@ -122,9 +144,23 @@ foreach strap $lane_straps {
       lappend copies [list $via $y]
     }
   }
+  # pdngen fills M6 between the M5-M6 and M6-M7 vias of a stack (DRCFILL), whose
+  # pads are a cross otherwise, and the deck allows no bend in M6 (M6.AUX.3)
+  set fills {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+      if {[$box xMin] + [$box xMax] != 2 * $center || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+      lappend fills [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   odb::dbSBox_create $swire [$tech findLayer $strap_layer] [expr {$wide_x0 + $shift}] $y0 [expr {$wide_x1 + $shift}] $y1 STRIPE
   foreach copy $copies {
     odb::dbSBox_create $swire [lindex $copy 0] [expr {$center + $shift}] [lindex $copy 1] STRIPE
+  }
+  foreach fill $fills {
+    lassign $fill layer fx0 fy0 fx1 fy1
+    odb::dbSBox_create $swire $layer [expr {$fx0 + $shift}] $fy0 [expr {$fx1 + $shift}] $fy1 DRCFILL
   }
   incr added
 }

@@ -62,6 +62,8 @@ set mesh_via_rows 8
 set lane_strap_width 0.456
 set lane_strap_regions {lane_entry lane_exit}
 set lane_strap_mesh_rows 1
+# Cut between a lane strap's wide part and the rest of the strap (M5.S.2: 40 nm)
+set lane_strap_gap 0.044
 # Half-pitch straps between the wide ones, at the entry stage only
 set lane_half_pitch_regions {lane_entry}
 # A net whose last strap ends over half a pitch short of the core's east edge
