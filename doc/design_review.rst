@@ -192,7 +192,8 @@ core 2 um narrower, signed off its revision at 2.66% on VDD, over the finding's 
 the narrower core had lost the last VDD strap. With the east edge strap (0f661fb, with its pad patches from e8e52a2 and 5ec0184)
 release 1.2 (run 33) signed off its base at 1.57% on VDD and 1.55% on VSS and its revision at 1.63% and 1.74%, and
 the sign-off configurations hold the 2.5% as a goal, so that a whole sign-off run fails above it (seen failing on run
-32's revision, runs/32 and runs/33).
+32's revision, runs/32 and runs/33). Release 1.3 (run 36), whose lane straps are cut where their wide parts end
+(0f5ef5d), signed off its base at 1.60% on VDD and 1.58% on VSS and its revision at 1.70% and 1.76%.
 
 Top-level I/O revision
 ----------------------

@@ -4,7 +4,7 @@ Karlskrona-CSM integration notes
 
 Karlskrona-CSM is a flat hard block with 795 signal pins. It takes diffraction frames on its west edge, returns
 records and takes register accesses on its north edge, and carries the chip's raw-frame bus along its south edge. It
-comes in two revisions, both routed and signed off in run 33 (release 1.2): the base, and the top-level I/O revision
+comes in two revisions, both routed and signed off in run 36 (release 1.3): the base, and the top-level I/O revision
 (the ECO), a script on the routed base. These notes list what the chip has to provide, what it can rely on, and which views
 it takes. The ports and registers themselves are specified in the Karlskrona-CSM interface document.
 
@@ -36,15 +36,16 @@ Pins and sides
 | Core clock and reset   | ``clk``, ``rst_n``                                     | 2      | South, west of centre              |
 +------------------------+--------------------------------------------------------+--------+------------------------------------+
 
-In release 1.2 (run 33, the views' pin table) the base has 294 pins on the west edge (167 on M4, 127 on M6), 241 on
-the north edge (128 on M5, 113 on M7), 258 on the east edge (147 on M4, 111 on M6), and ``clk`` (M5, x = 134.316 um)
-and ``rst_n`` (M5, x = 133.356 um) on the south edge. Release 1.1's base had the same counts by edge, with 138 and
-103 of the north edge's pins on M5 and M7, and ``clk`` and ``rst_n`` at x = 135.276 um (M5) and 134.288 um (M7). The
-pin table in the views gives every port's edge, layer and position. The pass-through lane is a 16 um strip along the
-south edge, and its pins sit at the lane's two ends (``pt_out_*`` at y = 1.644 to 17.772 um on the east edge in the
-base). The revision moves those 258 to the south edge (below). Release 1.2's core is 287.334 x 137.160 um and its die
-290.574 x 140.400 um (40,797 um2), sized again for the netlist with the new clock gates; release 1.1's were 289.332 x
-138.240 um and 292.572 x 141.480 um (41,393 um2). Within a release the revision keeps the base's outline.
+In release 1.3 (run 36, the views' pin table), as in release 1.2, the base has 294 pins on the west edge (167 on M4,
+127 on M6), 241 on the north edge (128 on M5, 113 on M7), 258 on the east edge (147 on M4, 111 on M6), and ``clk``
+(M5, x = 134.316 um) and ``rst_n`` (M5, x = 133.356 um) on the south edge. Release 1.1's base had the same counts by
+edge, with 138 and 103 of the north edge's pins on M5 and M7, and ``clk`` and ``rst_n`` at x = 135.276 um (M5) and
+134.288 um (M7). The pin table in the views gives every port's edge, layer and position. The pass-through lane is a
+16 um strip along the south edge, and its pins sit at the lane's two ends (``pt_out_*`` at y = 1.644 to 17.772 um on
+the east edge in the base). The revision moves those 258 to the south edge (below). Release 1.3 keeps release 1.2's
+core, 287.334 x 137.160 um, and die, 290.574 x 140.400 um (40,797 um2), sized for the netlist with release 1.2's
+clock gates; release 1.1's were 289.332 x 138.240 um and 292.572 x 141.480 um (41,393 um2). Within a release the
+revision keeps the base's outline.
 
 
 Clocks and resets
@@ -108,7 +109,7 @@ Power
 =====
 
 The block's grid ends in an M8/M9 mesh, and VDD and VSS are pins on the M9 straps (26 VDD and 27 VSS shapes in run
-33). For static IR drop we assume that the chip's bump array feeds each rail through 16 um pads on a 50 um pitch, with
+36). For static IR drop we assume that the chip's bump array feeds each rail through 16 um pads on a 50 um pitch, with
 VDD and VSS offset by 25 um, and that the top connects the block at the M9 points under those pads. We place the VDD
 pads at (25 + 50i, 25 + 50j) um from the block's origin and the VSS pads 25 um east of them. The sign-off
 configuration (``signoff/csm.toml``, section ``[power]``) takes three points on each M9 strap under a pad as the
@@ -118,17 +119,18 @@ be repeated.
 
 The block's share of the drop budget is 3% per rail, measured from those M9 points to the cell pins, with the SRAM
 macros at 3 mW (``fakeram_256x128``) and 1.5 mW (``fakeram_256x64``). The drop from the bumps to the M9 points is the
-top's share and adds to ours. The sign-off of run 33 (release 1.2, runs/33) measures 82.4 mW (func, TT, the bench's
-workload activity) and a worst static drop of 11.0 mV (1.57%) on VDD, in the middle of the pass-through lane (x =
-145.4 um, y = 7.3 um), and 10.9 mV (1.55%) on VSS, at the pins of the window memory (x = 10.0 um, y = 75.4 um). The
-revision's sign-off run measures 11.4 mV (1.63%) on VDD and 12.2 mV (1.74%) on VSS, both at output buffers of its exit
-pins in the core's south-east corner (x = 281.2 and 286.0 um, y = 1.9 and 2.2 um), which the grid's east edge strap
-feeds. The chip should count on 1.8% for the block under these feed assumptions. Release 1.1 had 1.78% and 2.04% at
-the entry stage's west edge, and release 1.0 2.42% and 2.58%.
+top's share and adds to ours. The sign-off of run 36 (release 1.3, runs/36) measures 82.4 mW (func, TT, the bench's
+workload activity) and a worst static drop of 11.2 mV (1.60%) on VDD, in the middle of the pass-through lane (x =
+145.6 um, y = 3.5 um), and 11.1 mV (1.58%) on VSS, at an output buffer of the exit pins (x = 287.5 um, y = 2.2 um).
+The revision's sign-off run measures 11.9 mV (1.70%) on VDD and 12.3 mV (1.76%) on VSS, both at output buffers of its
+exit pins in the core's south-east corner (x = 281.2 and 285.8 um, y = 3.0 and 2.2 um), which the grid's east edge
+strap feeds. The chip should count on 1.8% for the block under these feed assumptions. Release 1.2 had 1.57% and
+1.55% (revision 1.63% and 1.74%), release 1.1 1.78% and 2.04% at the entry stage's west edge, and release 1.0 2.42%
+and 2.58%.
 
 The power behind these figures is the sign-off command's, and it is larger than the specification's. Of the 82.4 mW,
-23.9 mW is logic (5.9 mW clock, 10.5 mW sequential, 7.4 mW combinational) and 58.6 mW is the ten macros; release
-1.1's logic drew 26.7 mW. The
+23.8 mW is logic (5.8 mW clock, 10.5 mW sequential, 7.4 mW combinational) and 58.6 mW is the ten macros; release
+1.2's logic drew 23.9 mW and release 1.1's logic drew 26.7 mW. The
 fakeram Liberty gives each macro 3.16 mW at the bench's activity (3.03 mW internal, 0.13 mW leakage), and the command
 adds the specification's macro power on top of that, so the macros draw 31.6 mW from Liberty and 27.0 mW from the
 specification, where the specification alone gives 27 mW. The static IR figures are therefore pessimistic against the
@@ -145,12 +147,13 @@ fit at the east end of the south edge, well clear of ``clk`` and ``rst_n``. The 
 so the larger input budget costs only wire that is already short, and the lane never carries a second copy of the bus.
 
 The base must therefore keep at least 130 ps of slack on the frame inputs and 120 ps on the pass-through outputs,
-which leaves 25 ps and 30 ps after the ECO's added 105 ps and 90 ps. In run 33 (release 1.2, runs/33) the routed
-base had 242.6 ps and 348.4 ps at 355 ps, and the routed revision 138.1 ps on the frame inputs at 460 ps and 239.4 ps
+which leaves 25 ps and 30 ps after the ECO's added 105 ps and 90 ps. In run 36 (release 1.3, runs/36) the routed
+base had 231.3 ps and 350.8 ps at 355 ps, and the routed revision 126.4 ps on the frame inputs at 460 ps and 235.0 ps
 on the pass-through outputs at 445 ps (``make eco-port-margin``). Its 258 exit pins lie on the south edge at x =
 273.036 to 288.784 um, so that edge has 260 pins with ``clk`` and ``rst_n`` (138 on M5, 122 on M7), the east edge
-none, and the west and north edges keep the base's. Of the base's 50,758 placed cells and macros (taps, endcaps,
-decaps and fill apart), 769 moved (1.52%) and none was added, resized or removed. 1,055 nets were routed again, by
+none, and the west and north edges keep the base's. Of the base's 50,930 placed cells and macros (taps, endcaps,
+decaps and fill apart), 766 moved and one, the pass-through inverter ``u_pass_through/_0871_``, was swapped from LVT
+to SLVT for the slew behind the exit pins (767, 1.51%); none was added or removed. 1,058 nets were routed again, by
 ``make eco-change-count`` and by the sign-off command's own count alike (the views' ``csm_eco_changes.rpt`` lists
 them).
 
@@ -215,8 +218,8 @@ Each Liberty corner is read in a session of its own, because a session with seve
 the slow clock-to-output. The IR report is only taken from a sign-off run whose inputs list this very database, and the
 target fails otherwise.
 
-The views of run 33 (release 1.2, runs/33) were built in its build folder from a checkout of the release commit,
-``make views`` in 16 minutes and ``make views-eco`` in 19, on 4 threads, beside the two ``--release`` runs. Their IR
+The views of run 36 (release 1.3, runs/36) were built in its build folder from a checkout of the release commit,
+``make views`` in 7 minutes and ``make views-eco`` in 7, on 4 threads, beside the two ``--release`` runs. Their IR
 reports come from the sign-off runs of ``make signoff`` on the same databases (``build/signoff/csm`` and
 ``build/signoff/csm_eco``, the default ``VIEW_SIGNOFF``). They give the following slack, each corner in a session of
 its own with the one SPEF.
@@ -224,19 +227,21 @@ its own with the one SPEF.
 +--------+--------+-------------------------------+-------------------------------+
 | Mode   | Corner | Base: setup / hold WNS ps     | Revision: setup / hold WNS ps |
 +========+========+===============================+===============================+
-| func   | SS     | 33.5 / 12.0                   | 33.5 / 12.0                   |
+| func   | SS     | 29.6 / 10.2                   | 29.6 / 10.2                   |
 +--------+--------+-------------------------------+-------------------------------+
-| func   | TT     | 225.9 / 7.2                   | 222.6 / 7.2                   |
+| func   | TT     | 183.3 / 7.7                   | 183.1 / 7.7                   |
 +--------+--------+-------------------------------+-------------------------------+
-| func   | FF     | 274.1 / 2.3                   | 264.9 / 2.3                   |
+| func   | FF     | 264.3 / 3.1                   | 262.3 / 3.1                   |
 +--------+--------+-------------------------------+-------------------------------+
-| shift  | SS     | 5201.5 / 19.7                 | 5201.2 / 19.8                 |
+| shift  | SS     | 5167.3 / 18.1                 | 5167.2 / 18.1                 |
 +--------+--------+-------------------------------+-------------------------------+
-| shift  | TT     | 5396.1 / 7.9                  | 5395.9 / 7.9                  |
+| shift  | TT     | 5368.2 / 10.0                 | 5367.9 / 10.0                 |
 +--------+--------+-------------------------------+-------------------------------+
-| shift  | FF     | 5504.2 / 2.3                  | 5503.5 / 2.3                  |
+| shift  | FF     | 5478.0 / 3.1                  | 5477.9 / 3.1                  |
 +--------+--------+-------------------------------+-------------------------------+
 
+Release 1.2's views (run 33) had 33.5 ps of setup at SS and 2.3 ps of hold at FF in func and in shift, and 225.9 ps
+of setup at TT in func, where release 1.3's worst TT path is a pass-through entry input (``pt_in_data[10]``).
 Release 1.1's views (run 27) had 30.8 ps of setup at SS and 8.6 ps of hold at FF in func, and 8.5 ps and 8.1 ps of
 hold at FF in shift in the base and the revision. Release 1.0's views (run 24) had 33.5 ps of setup at SS and 4.1 ps
 of hold at FF in func, and 7.9 ps of hold at FF in shift in the revision. Run 13's views had -79.1 ps of setup at SS

@@ -152,9 +152,19 @@ Run Stage reached           WNS ps  TNS ps    Hold   Overflow DRC   Area     Cel
     with the east edge
     strap; --release runs
     pass
+35  SIGNOFF FAIL on both    +30.8   0.0       +3.1   0 (GR)   0     21,206   50,911 54%   1     2d23073
+    levels on DRC alone
+    (12 grid markers);
+    the scan-start fix
+36  release 1.3: SIGNOFF    +29.6   0.0       +3.1   0 (GR)   0     21,207   50,920 54%   1     0f5ef5d, record
+    PASS on both levels                                                                         000ae42
+    with lane straps
+    without bends;
+    --release runs pass
 === ======================= ======= ========= ====== ======== ===== ======== ====== ===== ===== ================
 
-Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
+Run 34 (runs/34) has no row: its folder was used again for trials before
+its figures were kept. Run 01 was noted at 74,008 cells when it ran. Its report was not kept, and
 the row gives the same sources synthesized again. Run 04 has no kept key, so
 its commit is the one that was current at the time. Run 05 used the flow of
 5618f3b with a ``csm_peak.sv`` that differs from the committed one. The runs of
@@ -202,6 +212,7 @@ Record                         Decision
 33_release_1_2.rst             Release 1.2: logic power recovery, both levels signed off.
 34_scan_start_build.rst        Scan-start fix built to a routed base; logic 25.0 mW, over the goal.
 35_bypass_build.rst            Delay-buffer bypass: logic 23.79 mW; DRC fails on the west lane straps.
+36_release_1_3.rst             Release 1.3: the scan-start fix, lane straps without bends, both levels signed off.
 own_checks.rst                 The project's own checks on bad inputs.
 mutants.rst                    The mutants and their five survivors.
 lanes.rst                      One FFT lane.
