@@ -80,7 +80,7 @@ Route repair
 ------------
 
 Both misses are a few long wires on a routed database, the case for one round
-of repair there (issue 9, item 6). The first try ran extraction and repair in
+of repair there. The first try ran extraction and repair in
 one OpenROAD session and stopped in detailed routing::
 
     checkConnectivity break, net frame_data[29]

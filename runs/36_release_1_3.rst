@@ -16,8 +16,8 @@ this run's base GDS.
 Changes against release 1.2
 ---------------------------
 
-Release 1.2 is 811d48f (run 33). Since then, for issue 28 and the layout
-runs that it needed (runs/34, runs/35):
+Release 1.2 is 811d48f (run 33). Since then, for the scan-start fix and the
+layout runs that it needed (runs/34, runs/35):
 
 - c58197d: the register bank leaves a SCAN_START written in the clk cycle of
   a row 0 start out of the flag's sample, so the consume that follows does

@@ -17,7 +17,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 **Release 1.3 is commit 000ae42** (run 36, runs/36), the scan-start fix. Both levels are signed off with 23.79 mW
 (base) and 23.83 mW (revision) of logic against the goal's 24.0 mW. Against 1.2, the register bank keeps a SCAN_START
-written in the start cycle of a frame for the next frame (issue 28), the tree stage feeds late gated groups ahead of
+written in the start cycle of a frame for the next frame, the tree stage feeds late gated groups ahead of
 their delay buffers, the routed database gets a hold round, and the lane straps of the grid end without a bend
 (runs/34 to runs/36). **Release 1.2 is commit 811d48f** (run 33), **release 1.1 is commit 4fa7739** (run 27) and
 **release 1.0 is commit 6a5f5e9** (runs 24 and 26). Each is rebuilt from its commit with `make signoff`; releases
@@ -36,7 +36,7 @@ a cycle early into one-hot selects (984b35f), for the setup miss of run 13. Rele
 loaded register groups of the register bank, sequencer, transpose buffer and front end (1d3a5b5), for the idle flops
 of run 27's power breakdown, and the core was sized again for 52% starting utilization of that netlist (925d250).
 Release 1.3's register bank keeps a SCAN_START written in the clk cycle of a row 0 start pending for the next frame
-even when the flag was already set (c58197d), for the failing test `make unit-scan-start` (issue 28). Each commit
+even when the flag was already set (c58197d), for the failing test `make unit-scan-start`. Each commit
 gives its reason and the reruns. An RTL change needs a reason from a report, a review or a failing test, given in its
 commit message.
 
