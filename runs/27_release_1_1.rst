@@ -31,8 +31,7 @@ Nothing else that ``make signoff`` reads changed.
 The run
 -------
 
-A clean clone of 5bf7c71 beside the project's shared folder, its ``build`` a
-link to an empty folder, ran ``make signoff RECORD=--record`` with the
+A clean clone of 5bf7c71, its ``build`` a link to an empty folder, ran ``make signoff RECORD=--record`` with the
 Makefile's thread counts (4 a stage, 8 for placement and the routes, 12 for
 detailed routing). ``signoff run --release`` of each level ran beside it, each
 in its own ``--out`` folder, as soon as that level's GDS existed.
@@ -67,7 +66,7 @@ While run 27 was placing, ``signoff run signoff/csm.toml -j 4`` judged the
 base databases that run 25's entry-only build had left in its folder, whose
 sign-off run 25 had not finished. It gave ``SIGNOFF PASS csm: 28 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults`` (lock, because
-that clone had no shared folder beside it). Run 27's base turned out to be the
+that clone had no locked files to compare with). Run 27's base turned out to be the
 same layout, so this run only served to see early that the grid signs off.
 
 Estimate before routing
@@ -235,7 +234,7 @@ the same 3,333 buffers as its base, since the revision added none.
 So more than half of the hold buffers serve scan shift, where a flop's QN
 feeds its neighbour's SI through a short wire, and they cost power in normal
 operation too. The hold repair was left as it is in this release. These
-figures are the starting point of the next power job.
+figures are the starting point of later power work.
 
 The revision's change count
 ---------------------------

@@ -2,7 +2,7 @@ Run 30: the first release build of 1.2, stopped at the revision
 ================================================================
 
 Run 30 was to be the release build of 1.2: ``make signoff RECORD=--record``
-on a clean clone of main beside the project's shared folder, its ``build`` a
+on a clean clone of main, its ``build`` a
 link to an empty folder under /var/cache, with the Makefile's thread counts
 (4 a stage, 8 for placement and the routes, 12 for detailed routing, 7 for
 each sign-off run). Its base reached GDS with three clock nets that had no
@@ -248,8 +248,8 @@ No release build of 1.2 has been signed off: run 30 stopped at the
 revision, and run 31 was stopped with this session. ``signoff run
 --release``, the second DRC draw (``--only drc --seed 2``) on 1.2's GDS,
 ``make views`` and ``make views-eco`` did not run, and runs/signoff.csv is
-still release 1.1's. The table of release 1.1 against 1.2 that the issue asks
-for waits for that build: scripts/release_table.py prints it from a build
+still release 1.1's. The table of release 1.1 against 1.2
+waits for that build: scripts/release_table.py prints it from a build
 folder after ``make release-inputs``, and runs/release_1_1_table.txt holds
 release 1.1's column from run 27's folder. The trials' register skew at FF
 comes from a scratch session that is not committed; the own check ``make

@@ -2,8 +2,7 @@ Run 32: release build of 1.2, signed off, with the revision over R15's IR aim
 =============================================================================
 
 Run 32 is the release build of 1.2 that runs 30 and 31 did not finish:
-``make signoff RECORD=--record`` on a clean clone of 6699a98 beside the
-project's shared folder, its ``build`` a link to an empty folder under
+``make signoff RECORD=--record`` on a clean clone of 6699a98, its ``build`` a link to an empty folder under
 /var/cache, with the Makefile's thread counts (4 a stage, 8 for placement and
 the routes, 12 for detailed routing, 7 for each sign-off run). Both levels
 gave SIGNOFF PASS with the logic power goal met and every own check passing.
@@ -175,7 +174,7 @@ With the strap, the revision's worst VDD point moves to ``output421`` at
 (286.8, 1.9) um, and the base's to ``output558`` at (288.1, 1.9) um.
 
 The R15 aim stood in the README and in release 1.2's target, but no check held it. From
-this job on, signoff/csm.toml and signoff/csm_eco.toml carry it as a goal of
+release 1.2 on, signoff/csm.toml and signoff/csm_eco.toml carry it as a goal of
 the project's own (``ir_drop_pct`` at most 2.5), so that the sign-off
 command judges it in every whole run. ``signoff run signoff/csm_eco.toml
 --only ir,goals`` with that file, on run 32's revision, gave::

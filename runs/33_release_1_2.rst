@@ -2,7 +2,7 @@ Run 33: release 1.2, logic power recovery, both levels signed off
 =================================================================
 
 Run 33 is the release build of 1.2: ``make signoff RECORD=--record`` on a
-clean clone of 5ec0184 beside the project's shared folder, its ``build`` a
+clean clone of 5ec0184, its ``build`` a
 link to an empty folder under /var/cache, with the Makefile's thread counts
 (4 a stage, 8 for placement and the routes, 12 for detailed routing, 7 for
 each sign-off run). Both levels gave SIGNOFF PASS, with the logic power goal
@@ -156,7 +156,7 @@ same figures, set narrower here by hand, with the base (csm) and the revision
                                                    772 moved;                        769 moved;
                                                    1060 nets                         1055 nets
 
-The hold buffers of release 1.2 are 1,010 against the job's ceiling of 1,650
+The hold buffers of release 1.2 are 1,010 against the ceiling of 1,650 set for it
 (half of 1.1's 3,333). By the breakdown's classes (runs/power_breakdown_27.txt
 for 1.1, runs/power_breakdown_33.txt for run 33's base, both written by
 scripts/power_breakdown.tcl), the clock tree's buffers and inverters fell from
@@ -211,8 +211,8 @@ found the four M6.AUX.3 markers on that trial: it passed (34,180 markers in 14
 such rules). The probe's script was not kept; run 33's own draws are the
 result.
 
-Not done in this job
---------------------
+Not done in release 1.2
+-----------------------
 
 - The scan chains were not reordered within their halves. Release 1.2's 655
   hold cells on scan-input chains draw 0.008 mW (runs/power_breakdown_33.txt),

@@ -148,7 +148,7 @@ Release 1.3 has nothing of the sign-off open, and signoff/pending is empty. What
   in run 27's breakdown) is not gated: its locked unit bench connects it with `.*`, and no enable formed at the top
   gives it every edge on which its registers change. A second set of gates for the peak unit's datapath and the result
   output was written and reviewed but not applied (runs/29).
-- Two means of the job were not used: the scan chains were not reordered within their halves (release 1.3 has 721
+- Two means of lowering power were not used: the scan chains were not reordered within their halves (release 1.3 has 721
   hold cells on scan-input chains; release 1.2's 655 drew 0.008 mW), and no stage downsizes or swaps to RVT on paths
   with slack, since `repair_timing -recover_power` crashed at global route and saved 0.05 mW on its own, and leakage
   is 0.10 mW of the logic (runs/28, runs/36).
